@@ -1,0 +1,209 @@
+==========================================
+nlsolver: ports and registers
+==========================================
+
+1. Ports
+========
+
+Every port is registered at the block boundary. No combinational path runs
+from an input to an output, and between an input and its first register
+there is at most a buffer and a 2:1 multiplexer that the input selects.
+
+The ports are listed in the following table.
+
+=================  ===  =====  ==========  ====  ========================================
+Port               Dir  Width  Clock       Edge  Function
+=================  ===  =====  ==========  ====  ========================================
+clk_core           in   1                  N     core clock, 136 MHz
+clk_cfg            in   1                  N     register port clock, 50 MHz
+rst_core_n         in   1      async       N     clk_core domain reset, active low
+rst_cfg_n          in   1      async       N     clk_cfg domain reset, active low
+lin_valid          in   1      clk_core    W     link-in beat valid
+lin_first          in   1      clk_core    W     beat 0 of a frame
+lin_topo           in   4      clk_core    W     topology index, with beat 0
+lin_data           in   96     clk_core    W     four 24-bit values
+lin_ready          out  1      clk_core    W     link-in ready
+lout_valid         out  1      clk_core    W     link-out beat valid
+lout_first         out  1      clk_core    W     beat 0 of a frame
+lout_nconv         out  4      clk_core    W     group not converged, with beat 0
+lout_data          out  96     clk_core    W     four 24-bit currents
+lout_ready         in   1      clk_core    W     link-out ready
+pt_in              in   192    clk_core    W     pass-through input
+pt_out             out  192    clk_core    E     pass-through output, two cycles later
+cfg_req            in   1      clk_cfg     N     access request
+cfg_we             in   1      clk_cfg     N     1 = write
+cfg_addr           in   16     clk_cfg     N     byte address, bits [1:0] ignored
+cfg_wdata          in   32     clk_cfg     N     write data
+cfg_ack            out  1      clk_cfg     N     access done
+cfg_rdata          out  32     clk_cfg     N     read data, valid with cfg_ack
+test_mode          in   1      static      N     1 in scan test
+scan_en            in   1      clk_core    N     scan shift enable
+scan_in            in   8      both        N     scan chain inputs (chain 7 on clk_cfg)
+scan_out           out  8      both        N     scan chain outputs
+=================  ===  =====  ==========  ====  ========================================
+
+2. Link in
+==========
+
+A beat is transferred at a rising edge of ``clk_core`` at which ``lin_valid``
+and ``lin_ready`` are both high. The sender holds ``lin_valid`` and the beat
+stable until it is transferred.
+
+Beat b of a frame carries element b+1 of every group: group g in
+``lin_data[24g+23:24g]``, Q3.20. ``lin_first`` is high on beat 0 only, and
+``lin_topo`` is read on beat 0 only. With LANES = 3, group 3 is ignored.
+
+``lin_ready`` is high only in the cycles that section 3.2 of the
+specification allows. It falls at the edge that accepts beat 2 of a frame,
+so exactly three beats are accepted per step. Framing errors are handled as
+in section 3.3 of the specification.
+
+3. Link out
+===========
+
+A beat is transferred at a rising edge at which ``lout_valid`` and
+``lout_ready`` are both high. Once ``lout_valid`` is high, it and the beat
+stay unchanged until the beat is transferred. ``lout_valid`` never waits for
+``lout_ready``.
+
+Beat b carries the current of element b+1 of every group, group g in
+``lout_data[24g+23:24g]``, Q3.20. Masked elements and a lane slot that is not
+built carry 0. Beat 0 has ``lout_first`` high and ``lout_nconv[g]`` set for
+every group that did not converge or had a pivot failure. On beats 1 and 2
+``lout_first`` and ``lout_nconv`` are 0. The three beats follow one another
+in order, back to back while ``lout_ready`` is high.
+
+4. Register port
+================
+
+Section 5 of the specification gives the handshake, and the following
+timing applies on the port.
+
+- ``cfg_req``, ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` are sampled at the
+  rising edge of ``clk_cfg``. They must stay stable from the raising of
+  ``cfg_req`` until ``cfg_ack`` is seen high.
+- ``cfg_ack`` and ``cfg_rdata`` change only at rising edges of ``clk_cfg``.
+- After ``cfg_req`` falls, ``cfg_ack`` falls within 8 ``clk_cfg`` cycles.
+- An access to a register that waits on nothing is acknowledged within
+  12 ``clk_cfg`` cycles of ``cfg_req`` rising. An access that waits (section
+  5.2 of the specification) is acknowledged within 12 ``clk_cfg`` cycles of
+  landing.
+- Writes to read-only registers and to unused addresses are acknowledged and
+  ignored. Reads of unused addresses return 0.
+
+5. Register map
+===============
+
+Addresses are byte addresses of 32-bit registers. Bits not listed read 0 and
+ignore writes. Registers above 0x0004 belong to the ``clk_core`` domain and
+are reset by ``rst_core_n``.
+
+5.1 Control and status
+----------------------
+
+The control and status registers are listed in the following table.
+
+=======  ==========  ====  ==========  =============================================
+Address  Name        Type  Reset       Fields
+=======  ==========  ====  ==========  =============================================
+0x0000   ID          RO    see fields  [31:16] 0x4E4C, [15:8] revision (0x0A for
+                                       revision A), [7:0] LANES
+0x0004   RSTAT       RO    0           [0] CORE_RESET: 1 while the clk_core domain
+                                       is in reset, as seen through a synchronizer
+0x0010   CTRL        RW    0x00000030  [0] ENABLE, [1] SWAP (write 1 requests a
+                                       swap, reads 0), [5:4] ITERLIM, [8] LIMITER
+                                       (revision B, reads 0 in revision A)
+0x0014   TOL         RW    0x000010    [23:0] tolerance, Q3.20, unsigned
+0x0018   CLAMP       RW    0x7FFFFF    [22:0] current clamp C, Q3.20
+0x001C   PIVMIN      RW    0x000040    [23:0] pivot minimum, Q7.16, unsigned
+0x0020   STATUS      RO    0           [0] ACTIVE_BANK, [1] SWAP_PENDING, [2] BUSY
+                                       (step running), [7:4] NCONV of the last
+                                       step, [11:8] PIVFAIL of the last step
+0x0024   STEPS       RO    0           [31:0] completed steps, wraps
+0x0028   NCSTEPS     RO    0           [31:0] steps with any NCONV bit, wraps
+0x002C   FRAMERR     RO    0           [15:0] framing errors, saturates
+0x0030   ITERCYC     RO    0           [7:0] longest iteration of any lane in the
+                                       last step, in clk_core cycles
+0x0034   ITERS       RO    0           [4l+3:4l] iterations run by lane l in the
+                                       last step
+0x0038   EMASK       RW    0           [3l+2:3l] elements present in lane l,
+                                       bit 0 = element 1
+0x0040   SEGCNT0     RW    0x00404040  [6:0] n_1, [14:8] n_2, [22:16] n_3 of lane 0
+0x0044   SEGCNT1     RW    0x00404040  lane 1
+0x0048   SEGCNT2     RW    0x00404040  lane 2
+0x004C   SEGCNT3     RW    0x00404040  lane 3 (reads 0 when LANES = 3)
+=======  ==========  ====  ==========  =============================================
+
+ITERLIM and LIMITER are taken by the solver at beat 0 of each step. TOL,
+CLAMP, PIVMIN, EMASK and SEGCNTn are settings: a write to them waits until no
+step is running. An iteration is counted in ITERCYC from the first cycle of
+its segment search to the cycle in which its currents are registered.
+
+5.2 Tables
+----------
+
+Each table entry is reached through 32-bit registers. A 24-bit half is
+written from ``cfg_wdata[23:0]`` and read back in ``cfg_rdata[23:0]``, sign
+extended into bits [31:24].
+
+The table windows are listed in the following table, with e the element
+field and k the segment.
+
+=================  ============================  ==========================
+Address            Contents                      Access
+=================  ============================  ==========================
+0x2000 + 8a + 4h   Thevenin load bank, word a,   RW, waits while a swap is
+                   half h (0 = bits [23:0])      pending
+0x2800 + 8a + 4h   Thevenin active bank          RO, waits for no step
+0x4000 + 0x1000 l  lane l segment table,         RW, waits for no step
+ + 8 {e,k} + 4h    h = 0 I_k, h = 1 R_k
+0x4800 + 0x1000 l  lane l voltage table, V_k,    RW, waits for no step
+ + 4 {e,k}         32 bits
+=================  ============================  ==========================
+
+With LANES = 3, the lane 3 windows ignore writes and read 0.
+
+6. Where requests meet
+======================
+
+The outcome of every pair of requests that can meet on one address or
+resource is given in the following table.
+
+========================================  ========================================
+Requests                                  Outcome
+========================================  ========================================
+host write or read of a segment or        the host access waits for the end of
+voltage table, solver search              the step; no search sees a partly
+                                          written table
+host write of the load bank, Thevenin     no conflict: the fetch reads the active
+fetch                                     bank only
+host read of the active bank, Thevenin    the host read waits for the end of the
+fetch                                     step
+swap request, Thevenin fetch              the swap waits for the end of the step;
+                                          the fetch reads the bank active at
+                                          beat 0
+swap request while no step runs or        the swap takes effect at once
+ENABLE is 0 and no step runs
+swap request during a step with           the swap still waits for the end of the
+ENABLE written 0 in the same write        step, and no new step starts
+host Thevenin access while a swap is      the access waits until the swap has
+pending                                   taken effect, then reaches the new bank
+second swap request while one is          absorbed: one swap
+pending
+table or settings access pending when     lin_ready stays low until the access
+the last output beat is accepted          has landed, at most 8 cycles
+settings or table access becoming         the beat is accepted and starts the
+pending in the cycle in which beat 0 is   step; the access waits for its end
+accepted
+element mask (EMASK) write during a step  waits for the end of the step, as every
+                                          setting does
+CTRL write of ITERLIM during a step       used from the next step's beat 0
+clk_cfg reset while cfg_back performs     the access completes without an
+an access                                 acknowledge; the next request is new
+clk_core reset during a host access       not acknowledged until after the reset;
+                                          the core performs it then
+========================================  ========================================
+
+The order of host accesses is the order of the handshake, one at a time.
+The order between a host access and a step follows the rules above. No other
+order is free.

@@ -1,0 +1,454 @@
+=====================================================
+nlsolver: nonlinear-element compensation solver
+=====================================================
+
+1. Design
+=========
+
+nlsolver solves the nonlinear branches of a real-time electromagnetic-transient
+simulator. The network solver on its west side solves the linear network with
+the nonlinear branches removed and sends, once per 2.0 us time step, the
+open-circuit voltage at the port of every nonlinear element. nlsolver solves
+each coupled group of elements for the currents that satisfy
+
+.. math::
+
+   v_{oc} - Z\,i = v(i)
+
+where Z is the group's Thevenin impedance matrix and v(i) the elements'
+piecewise-linear voltage-current curves. It returns the currents to inject,
+and the network solver superposes them before the next step.
+
+The block is one level, top module ``nlsolver``, on IHP SG13G2. The core clock
+``clk_core`` runs at 136 MHz (7.35 ns), which gives 272 cycles in a step. The
+register port runs on ``clk_cfg`` at 50 MHz, asynchronous to ``clk_core``.
+
+The following units make up the block.
+
+=============  ===========  ====================================================
+Unit           Clock        Function
+=============  ===========  ====================================================
+link_rx        clk_core     link-in beat capture, frame check, lin_ready
+link_tx        clk_core     link-out beats, valid/ready
+seq            clk_core     step control, Thevenin fetch, bank swap, counters
+thev_store     clk_core     two 256x48 Thevenin banks
+lane (xLANES)  clk_core     Newton solver of one group of up to three elements
+cfg_front      clk_cfg      register port, four-phase handshake, ID register
+cfg_back       clk_core     register map, table and settings accesses
+passthru       clk_core     192-bit pass-through, two register stages
+=============  ===========  ====================================================
+
+A lane contains lane_ctrl (iteration schedule), lane_search (segment
+search), lane_table (its two tables), two lane_mac multiply-accumulate units
+and lane_recip (pivot reciprocals). SRAMs, clock gates and synchronizers are
+behind the wrappers sram_256x48, sram_256x32, icg, sync_2ff and reset_sync.
+
+The package constant ``LANES`` sets the number of lanes (4 or 3). The value
+chosen, and the cell counts that decided it, are given in section 11.
+
+2. Number formats
+=================
+
+All values are two's-complement fixed point. Qm.f below means f fraction bits
+in a word of the stated width.
+
+The following table lists every stored or transported quantity.
+
+=========================  =====  ========  ==============  ==================
+Quantity                   Bits   Fraction  Range (pu)      Resolution (pu)
+=========================  =====  ========  ==============  ==================
+link values, currents      24     20        -8 to +8        9.5e-7
+breakpoint current I_k     24     20        -8 to +8        9.5e-7
+tolerance, current clamp   24     20        0 to +8         9.5e-7
+Z entries, slopes R_k      24     16        -128 to +128    1.5e-5
+pivot minimum              24     16        0 to +128       1.5e-5
+breakpoint voltage V_k     32     24        -128 to +128    6.0e-8
+residual, pivots d_k       24     16        -128 to +128    1.5e-5
+factors l_jk               24     20        -8 to +8        9.5e-7
+accumulator                48     36 or 40  wraps           
+=========================  =====  ========  ==============  ==================
+
+The operators used in section 4 are defined here.
+
+- sat(x) limits x to the 24-bit range, -2^23 to 2^23 - 1.
+- rnd(x, n) is floor((x + 2^(n-1)) / 2^n), rounding half up, for n >= 1.
+- wrap(x) is x taken modulo 2^48 as a signed 48-bit number. Every
+  accumulation is wrapped, so the order of the terms does not matter.
+- x << n is x times 2^n.
+- Every product is the exact product of two signed 24-bit words.
+
+3. Step schedule
+================
+
+3.1 Normal operation
+--------------------
+
+A step is one frame of three link-in beats, the solve, and one frame of three
+link-out beats. Beat b carries element b+1 of every group, group g in bits
+[24g+23:24g]. Beat 0 carries ``lin_first`` and the topology index
+``lin_topo``.
+
+The step runs as follows.
+
+1. The block is idle and ``lin_ready`` is high.
+2. Beat 0 is accepted. The step starts. The sequencer fetches the group's
+   Thevenin words for topology ``lin_topo`` from the active bank, one word a
+   cycle, and broadcasts them to the lanes. Every lane starts the segment
+   search of its first iteration, which needs only its held currents.
+3. Beats 1 and 2 are accepted. ``lin_ready`` falls at the edge that accepts
+   beat 2 and stays low until the step has ended.
+4. Each lane iterates (section 4) until its group has converged, a pivot has
+   failed or the iteration limit is reached.
+5. When every lane is done, link_tx sends the three output beats. Beat 0
+   carries ``lout_first`` and the not-converged flags ``lout_nconv``.
+6. The step ends at the edge that accepts output beat 2. A pending bank swap
+   takes effect at that edge, the held currents become the first guess of the
+   next step, and STEPS counts the step.
+
+With both partners always ready, the step takes at most 3 + 3 x 80 + 3 plus a
+few cycles of fetch and hand-over, within the 272 cycles of a step. The
+measured figures are in section 11.
+
+3.2 When lin_ready is high
+--------------------------
+
+``lin_ready`` is high in a cycle only when all of the following hold at the
+preceding edge: ``clk_core`` logic out of reset, CTRL.ENABLE set, no step
+running or the running step still waiting for beat 1 or 2, and no host table,
+Thevenin-read or settings access pending (section 5.3).
+
+Clearing CTRL.ENABLE during a step lets that step finish and deliver its
+output beats. No new step starts until ENABLE is set again.
+
+3.3 Framing
+-----------
+
+A beat with ``lin_first`` high starts a frame. A beat with ``lin_first`` low
+while no frame is open is dropped, and FRAMERR counts it, so the block
+realigns on the next beat 0 after a neighbor or a reset has cut a frame. A
+beat with ``lin_first`` high in place of beat 1 or 2 is taken as that beat,
+and FRAMERR counts it.
+
+3.4 Held currents
+-----------------
+
+Each lane holds the final currents of its group as the first guess of the
+next step. A masked element's held current is 0. After a pivot failure the
+group's injected currents are the last good ones, but its held currents for
+the next step are 0, so that a new step can leave a segment in which the
+pivot fails for every v_oc. A ``clk_core`` reset clears the held currents.
+
+4. Solver arithmetic
+====================
+
+This section defines the lane's result bit for bit. The reference model
+computes exactly these operations. The schedule that the RTL uses to compute
+them is in section 5.
+
+4.1 Group data
+--------------
+
+For group g the lane uses:
+
+- v_e, the open-circuit voltages of elements 1 to 3 (link beats 0 to 2);
+- Z_11, Z_22, Z_33, Z_12, Z_13, Z_23 from the active Thevenin bank, for the
+  topology of beat 0;
+- for each element e, its segment table: I_e[k], R_e[k] and V_e[k] for
+  k = 0 to 63, and its segment count n_e (SEGCNT);
+- the element mask (EMASK). U is the set of elements that are present.
+
+At the start of a step, i_e is the held current for e in U and 0 otherwise.
+
+4.2 Segment search
+------------------
+
+Segment k of element e covers I_e[k] <= i < I_e[k+1]. Segment 0 also covers
+every current below I_e[1], and the last segment every current above its
+start. The search is a fixed binary search of six probes, with signed
+comparisons:
+
+.. code-block:: text
+
+   k = 0
+   for b = 5 down to 0:
+       p = k + 2^b
+       if p < n_e and I_e[p] <= i_e:
+           k = p
+
+The result k_e selects I_e = I_e[k_e], R_e = R_e[k_e] and V_e = V_e[k_e].
+The first probe is always entry 32. A count n_e of 0 or 1 selects segment 0.
+A table whose breakpoints do not rise gives the segment that this procedure
+gives.
+
+4.3 Jacobian
+------------
+
+The matrix A, with Q7.16 entries, is
+
+.. code-block:: text
+
+   a_ee = sat(Z_ee + R_e)    for e in U
+   a_ee = 2^16 (1.0)         for e not in U
+   a_ef = Z_ef               for e != f, both in U
+   a_ef = 0                  for e != f, either not in U
+
+A masked element therefore has pivot 1.0 and no coupling in A, so the
+remaining elements are solved exactly as a group without it.
+
+4.4 Residual
+------------
+
+For e in U:
+
+.. code-block:: text
+
+   acc = wrap( (v_e << 16) - sum over f in U of (Z_ef * i_f)
+               - (V_e << 12) - R_e * i_e + R_e * I_e )
+   r_e = sat(rnd(acc, 20))
+
+and r_e = 0 for e not in U. The accumulator holds Q.36 here.
+
+4.5 Reciprocal
+--------------
+
+A pivot d (Q7.16, positive after the pivot test) gives the pair p = (Q, s):
+
+.. code-block:: text
+
+   s  = leading zeros of d as a 24-bit word          (1 <= s <= 23)
+   M  = d << s, an unsigned 24-bit word with bit 23 set
+   j  = M[22:17]
+   Y  = S[j] << 12,  S[j] = floor((2^19 + c) / (2 c)),  c = 129 + 2 j
+   repeat twice:
+       T = floor(M * Y / 2^24)
+       E = 2^23 - T
+       Y = floor(Y * E / 2^22)
+   Q  = min(Y, 2^23 - 1)
+
+S[j] is 2^18 / c rounded half up, the reciprocal of the midpoint of the
+seed interval. Q approximates 2^46 / M. The multiply by a reciprocal is
+
+.. code-block:: text
+
+   mulp(x, p) = sat(rnd(x * Q, 26 - s))
+
+which takes x in Q7.16 to x / d in Q3.20.
+
+4.6 Factorization
+-----------------
+
+A = L D L^T, with unit lower triangular L:
+
+.. code-block:: text
+
+   d1  = a11                                       pivot test, p1 = recip(d1)
+   l21 = mulp(a21, p1)
+   l31 = mulp(a31, p1)
+   d2  = sat(rnd(wrap((a22 << 20) - l21 * a21), 20))        pivot test, p2
+   t32 = sat(rnd(wrap((a32 << 20) - l31 * a21), 20))
+   l32 = mulp(t32, p2)
+   d3  = sat(rnd(wrap((a33 << 20) - l31 * a31 - l32 * t32), 20))   pivot test, p3
+
+The pivot test fails when an element in U has d_e <= PIVMIN. A masked
+element's pivot is never tested.
+
+4.7 Substitution and update
+---------------------------
+
+.. code-block:: text
+
+   y1 = r1
+   y2 = sat(rnd(wrap((r2 << 20) - l21 * y1), 20))
+   y3 = sat(rnd(wrap((r3 << 20) - l31 * y1 - l32 * y2), 20))
+   z_e = mulp(y_e, p_e)                                     e = 1, 2, 3
+   x3 = z3
+   x2 = sat(rnd(wrap((z2 << 20) - l32 * x3), 20))
+   x1 = sat(rnd(wrap((z1 << 20) - l21 * x2 - l31 * x3), 20))
+
+The step x is in Q3.20. For e in U the update is
+
+.. code-block:: text
+
+   i_e = min(max(i_e + x_e, -C), +C)        C = CLAMP[22:0]
+   delta = max over e in U of |x_e|         (|-2^23| = 2^23)
+
+i_e + x_e is formed in 25 bits, so the clamp sees the true sum.
+
+4.8 Iteration control
+---------------------
+
+ITERLIM (CTRL, 0 to 3) and TOL are taken at beat 0. Each lane then does the
+following.
+
+- U empty: the group is converged with no iteration, and its currents are 0.
+- ITERLIM = 0: no iteration runs. The held currents are injected unchanged,
+  kept as the next guess, and the group is flagged not converged.
+- Otherwise iterations run one after another. After each one the group is
+  converged if delta <= TOL. TOL = 0 therefore needs a step of exactly zero.
+  The lane stops when the group has converged or ITERLIM iterations have run.
+  In the latter case the group is flagged not converged.
+- A pivot failure stops the iteration at once. The currents keep their values
+  from the start of that iteration, the group is flagged not converged, and
+  STATUS.PIVFAIL is set for the group (section 3.4 gives the held currents).
+
+The flag of group g is ``lout_nconv[g]`` on output beat 0. A lane slot that
+is not built (LANES = 3) is reported converged with currents 0.
+
+5. Register port and crossings
+==============================
+
+5.1 Handshake
+-------------
+
+The host uses a four-phase handshake on ``clk_cfg``. It raises ``cfg_req``
+with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable, and holds them until
+``cfg_ack`` is high. ``cfg_rdata`` is valid while ``cfg_ack`` is high after a
+read. The host then lowers ``cfg_req``, and the block lowers ``cfg_ack``. A
+new request may start once ``cfg_ack`` is low.
+
+cfg_front samples a request into holding registers and raises an internal
+request level. cfg_back sees the level through sync_2ff, captures address,
+direction and data, performs the access, loads its read-data holding register
+and raises an acknowledge level, which returns through sync_2ff. Both levels
+return to low in the same way. The holding registers have no reset and change
+only while the opposite level is low, so the other domain always samples
+stable values. This makes them qualified data for the crossing rules.
+
+ID (0x0000) and RSTAT (0x0004) are answered by cfg_front alone.
+
+5.2 Host access timing
+----------------------
+
+Registers in cfg_back take effect in the cycle after the access is captured.
+The accesses in the following table wait for a condition first.
+
+============================  ==============================================
+Access                        Waits until
+============================  ==============================================
+segment or voltage table      no step is running
+Thevenin active bank (read)   no step is running
+Thevenin load bank            no bank swap is pending
+settings: TOL, CLAMP,         no step is running
+PIVMIN, EMASK, SEGCNTn
+CTRL, status, counters        nothing
+============================  ==============================================
+
+A table access that is waiting when a step ends keeps ``lin_ready`` low until
+it has landed, so that host accesses complete under back-to-back steps. Any
+such access lands within 8 ``clk_core`` cycles of the end of the step. A
+solve therefore never sees a table or a setting change while it runs.
+
+5.3 Bank swap
+-------------
+
+Writing CTRL with SWAP set requests a swap of the Thevenin banks. It takes
+effect at once if no step is running, whatever ENABLE holds. During a step it
+is pending, shown in STATUS.SWAP_PENDING, and takes effect at the edge that
+accepts output beat 2. A second request while one is pending is absorbed into
+it. The Thevenin fetch of a step always reads the bank that was active when
+beat 0 was accepted.
+
+While a swap is pending, every Thevenin access waits, so that words written
+after the request go to the bank that is the load bank once the swap has
+taken effect.
+
+6. Resets
+=========
+
+Each clock domain has one asynchronous reset, released through reset_sync in
+its own domain. ``test_mode`` bypasses both synchronizers so that the tester
+controls the resets.
+
+6.1 Reset of clk_core alone
+---------------------------
+
+- seq, the lanes, link_rx, link_tx, cfg_back and every register of the map in
+  cfg_back return to their reset values. The active bank becomes bank 0, and
+  ENABLE is 0.
+- ``lin_ready`` and ``lout_valid`` are low during the reset and stay low
+  after it until the host sets ENABLE. A step in progress is lost, and the
+  output beats of it that were not accepted are never sent.
+- The SRAMs keep their contents. A table write cut by the reset may leave
+  the addressed word undefined and is not acknowledged, so the host writes
+  it again. SRAM enables come from registers that the reset clears, so no
+  access starts during the reset.
+- The pass-through keeps running.
+- cfg_front shows the reset in RSTAT.CORE_RESET, answers ID and RSTAT, and
+  holds every other request until the core is out of reset. A request that
+  the core had captured is performed again after the reset.
+
+6.2 Reset of clk_cfg alone
+--------------------------
+
+- cfg_front returns to idle with ``cfg_ack`` low and its request level low.
+  It takes no new request until the core's acknowledge level is low.
+- An access that cfg_back has already captured is completed, but not
+  acknowledged, because the request level fell before the acknowledge rose.
+  cfg_back takes the next rising request level as a new access. A write that
+  was captured therefore lands, and the data of a read is dropped.
+- The solver, the links and the pass-through are not affected.
+
+6.3 Access after a reset
+------------------------
+
+A request raised in the first ``clk_cfg`` cycle after ``rst_cfg_n`` rises is
+served once the synchronizer has released cfg_front, since the host holds
+``cfg_req`` until acknowledged. A link beat offered in the first cycle after
+``rst_core_n`` rises waits, because ``lin_ready`` stays low until ENABLE is
+set.
+
+7. Memories
+===========
+
+Each bank and each lane table is one SRAM macro. Read data goes straight
+into a register at the macro pins, because clock to DOUT is about 5.3 ns at
+the slow corner. A_BIST inputs are tied off and A_DLY is tied to 1.
+
+The following table lists the macros at LANES = 4.
+
+==================  ==================================  =====================
+Instance            Macro                               Word
+==================  ==================================  =====================
+Thevenin bank 0, 1  RM_IHPSG13_1P_256x48_c2_bm_bist     {second Z, first Z}
+lane k segment      RM_IHPSG13_1P_256x48_c2_bm_bist     {R_k, I_k}
+lane k voltage      RM_IHPSG13_1P_256x32_c2_bm_bist     V_k
+==================  ==================================  =====================
+
+A Thevenin bank is addressed by {topology[3:0], group[1:0], word[1:0]}. Word
+0 holds {Z_22, Z_11}, word 1 {Z_12, Z_33} and word 2 {Z_23, Z_13}, the
+first entry in bits [23:0]. Word 3 is not used. A lane table is addressed by
+{element[1:0], segment[5:0]}, element 0 being element 1. Host writes use the
+bit mask to write one 24-bit half of a 48-bit word.
+
+8. Clocks and test
+==================
+
+The two clocks and their modes are listed in the following table.
+
+=========  ==========  ==========  ==================================
+Clock      func        shift       Source
+=========  ==========  ==========  ==================================
+clk_core   7.35 ns     50 ns       north edge, centre
+clk_cfg    20 ns       50 ns       north edge
+=========  ==========  ==========  ==================================
+
+Setup uncertainty is 210 ps and hold uncertainty 50 ps in both modes. The
+only paths between the clocks are the handshake levels, the holding
+registers and the reset status, each bounded in the constraints.
+
+Every register group with an enable is clocked through an icg instance
+(sg13g2_slgcp_1, GATE from the enable, SCE from ``scan_en``). The
+pass-through has no enable and is clocked directly. Full scan uses eight
+chains: seven on ``clk_core``, balanced to within one flop, and one on
+``clk_cfg``. No chain crosses a domain. Scan ports stand in the RTL, with
+``scan_out`` driven low until the chains are stitched after placement. In
+shift mode ``test_mode`` and ``scan_en`` are 1.
+
+9. Pass-through
+===============
+
+``pt_in`` is registered twice and leaves as ``pt_out`` exactly two
+``clk_core`` cycles later. The registers have no reset and no enable, so a
+``clk_core`` reset of this block does not interrupt the network solver's bus
+to the east neighbor. The first stage sits near the west edge and the second
+near the east edge (section 10).
