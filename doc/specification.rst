@@ -328,7 +328,7 @@ Access                        Waits until
 segment or voltage table      no step is running
 Thevenin active bank (read)   no step is running
 Thevenin load bank            no bank swap is pending
-settings: TOL, CLAMP,         no step is running
+settings writes: TOL, CLAMP,  no step is running
 PIVMIN, EMASK, SEGCNTn
 CTRL, status, counters        nothing
 ============================  ==============================================
