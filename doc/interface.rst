@@ -149,17 +149,25 @@ extended into bits [31:24].
 The table windows are listed in the following table, with e the element
 field and k the segment.
 
-=================  ============================  ==========================
-Address            Contents                      Access
-=================  ============================  ==========================
-0x2000 + 8a + 4h   Thevenin load bank, word a,   RW, waits while a swap is
-                   half h (0 = bits [23:0])      pending
-0x2800 + 8a + 4h   Thevenin active bank          RO, waits for no step
-0x4000 + 0x1000 l  lane l segment table,         RW, waits for no step
- + 8 {e,k} + 4h    h = 0 I_k, h = 1 R_k
-0x4800 + 0x1000 l  lane l voltage table, V_k,    RW, waits for no step
- + 4 {e,k}         32 bits
-=================  ============================  ==========================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Address
+     - Contents
+     - Access
+   * - 0x2000 + 8a + 4h
+     - Thevenin load bank, word a, half h (0 = bits [23:0])
+     - RW, waits while a swap is pending
+   * - 0x2800 + 8a + 4h
+     - Thevenin active bank
+     - RO, waits for no step
+   * - 0x4000 + 0x1000 l + 8 {e,k} + 4h
+     - lane l segment table, h = 0 I_k, h = 1 R_k
+     - RW, waits for no step
+   * - 0x4800 + 0x1000 l + 4 {e,k}
+     - lane l voltage table, V_k, 32 bits
+     - RW, waits for no step
 
 With LANES = 3, the lane 3 windows ignore writes and read 0.
 
@@ -169,40 +177,40 @@ With LANES = 3, the lane 3 windows ignore writes and read 0.
 The outcome of every pair of requests that can meet on one address or
 resource is given in the following table.
 
-========================================  ========================================
-Requests                                  Outcome
-========================================  ========================================
-host write or read of a segment or        the host access waits for the end of
-voltage table, solver search              the step; no search sees a partly
-                                          written table
-host write of the load bank, Thevenin     no conflict: the fetch reads the active
-fetch                                     bank only
-host read of the active bank, Thevenin    the host read waits for the end of the
-fetch                                     step
-swap request, Thevenin fetch              the swap waits for the end of the step;
-                                          the fetch reads the bank active at
-                                          beat 0
-swap request while no step runs or        the swap takes effect at once
-ENABLE is 0 and no step runs
-swap request during a step with           the swap still waits for the end of the
-ENABLE written 0 in the same write        step, and no new step starts
-host Thevenin access while a swap is      the access waits until the swap has
-pending                                   taken effect, then reaches the new bank
-second swap request while one is          absorbed: one swap
-pending
-table or settings access pending when     lin_ready stays low until the access
-the last output beat is accepted          has landed, at most 8 cycles
-settings or table access becoming         the beat is accepted and starts the
-pending in the cycle in which beat 0 is   step; the access waits for its end
-accepted
-element mask (EMASK) write during a step  waits for the end of the step, as every
-                                          setting does
-CTRL write of ITERLIM during a step       used from the next step's beat 0
-clk_cfg reset while cfg_back performs     the access completes without an
-an access                                 acknowledge; the next request is new
-clk_core reset during a host access       not acknowledged until after the reset;
-                                          the core performs it then
-========================================  ========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Requests
+     - Outcome
+   * - host write or read of a segment or voltage table, solver search
+     - the host access waits for the end of the step; no search sees a partly written table
+   * - host write of the load bank, Thevenin fetch
+     - no conflict: the fetch reads the active bank only
+   * - host read of the active bank, Thevenin fetch
+     - the host read waits for the end of the step
+   * - swap request, Thevenin fetch
+     - the swap waits for the end of the step; the fetch reads the bank active at beat 0
+   * - swap request while no step runs, whatever ENABLE holds
+     - the swap takes effect at once
+   * - swap request during a step with ENABLE written 0 in the same write
+     - the swap still waits for the end of the step, and no new step starts
+   * - host Thevenin access while a swap is pending
+     - the access waits until the swap has taken effect, then reaches the new bank
+   * - second swap request while one is pending
+     - absorbed: one swap
+   * - table, Thevenin-read or settings access pending when the last output beat is accepted
+     - lin_ready stays low until the access has landed, at most 8 cycles
+   * - table or settings access becoming pending in the cycle in which beat 0 is accepted
+     - the beat is accepted and starts the step; the access waits for its end
+   * - element mask (EMASK) write during a step
+     - waits for the end of the step, as every setting does
+   * - CTRL write of ITERLIM during a step
+     - used from the next step's beat 0
+   * - clk_cfg reset while cfg_back performs an access
+     - the access completes without an acknowledge; the next request is new
+   * - clk_core reset during a host access
+     - not acknowledged until after the reset; the core performs it then
 
 The order of host accesses is the order of the handshake, one at a time.
 The order between a host access and a step follows the rules above. No other

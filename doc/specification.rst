@@ -115,7 +115,7 @@ measured figures are in section 11.
 ``lin_ready`` is high in a cycle only when all of the following hold at the
 preceding edge: ``clk_core`` logic out of reset, CTRL.ENABLE set, no step
 running or the running step still waiting for beat 1 or 2, and no host table,
-Thevenin-read or settings access pending (section 5.3).
+Thevenin-read or settings access pending (section 5.2).
 
 Clearing CTRL.ENABLE during a step lets that step finish and deliver its
 output beats. No new step starts until ENABLE is set again.
@@ -143,7 +143,7 @@ pivot fails for every v_oc. A ``clk_core`` reset clears the held currents.
 
 This section defines the lane's result bit for bit. The reference model
 computes exactly these operations. The schedule that the RTL uses to compute
-them is in section 5.
+them is in section 10.
 
 4.1 Group data
 --------------
@@ -328,13 +328,13 @@ Access                        Waits until
 segment or voltage table      no step is running
 Thevenin active bank (read)   no step is running
 Thevenin load bank            no bank swap is pending
-settings writes: TOL, CLAMP,  no step is running
-PIVMIN, EMASK, SEGCNTn
+settings write                no step is running
 CTRL, status, counters        nothing
 ============================  ==============================================
 
-A table access that is waiting when a step ends keeps ``lin_ready`` low until
-it has landed, so that host accesses complete under back-to-back steps. Any
+The settings are TOL, CLAMP, PIVMIN, EMASK and SEGCNTn. A table, Thevenin-read
+or settings access that is waiting when a step ends keeps ``lin_ready`` low
+until it has landed, so that host accesses complete under back-to-back steps. Any
 such access lands within 8 ``clk_core`` cycles of the end of the step. A
 solve therefore never sees a table or a setting change while it runs.
 
@@ -451,4 +451,122 @@ shift mode ``test_mode`` and ``scan_en`` are 1.
 ``clk_core`` cycles later. The registers have no reset and no enable, so a
 ``clk_core`` reset of this block does not interrupt the network solver's bus
 to the east neighbor. The first stage sits near the west edge and the second
-near the east edge (section 10).
+near the east edge (section 11).
+
+10. Lane iteration schedule
+===========================
+
+A lane runs every iteration on one fixed schedule of 63 ``clk_core`` cycles.
+A cycle counter in lane_ctrl steps through it and selects, in each cycle, the
+table read, the operands of the two multiply-accumulate units (MAC A and
+MAC B), the start of a reciprocal and the registers that take a result. No
+step of the schedule depends on the data, so every iteration of every lane
+takes the same number of cycles.
+
+Cycle t = 0 is the first cycle after the currents of the previous iteration
+have been registered. The iteration registers its own currents at the end of
+cycle 62. Its segment search starts at t = -6, which is cycle 57 of the
+previous iteration, because the first two reads of each element do not depend
+on the current.
+
+10.1 Units and latencies
+------------------------
+
+The following table gives the latency of each unit, from the cycle in which
+its inputs are selected to the first cycle in which its result can be used.
+
+=========================  ======  =========================================
+Operation                  Cycles  Stages
+=========================  ======  =========================================
+table read                 3       address register, macro, read register
+MAC, rounded result        3       operand register, partial products,
+                                   accumulator
+MAC, multiply by p         4       as above, then the shift by 25 - s
+reciprocal                 8       leading zeros, mantissa and seed, T0, Y1,
+                                   M*Y1 low half, M*Y1 high half, Y2,
+                                   quotient register
+current update             1       add, clamp and convergence test
+=========================  ======  =========================================
+
+Rounding and saturation follow the accumulator or the shift register in the
+same cycle as the use of the result. A MAC accepts one product per cycle, and
+the products of one sum are issued in consecutive cycles.
+
+10.2 Segment search
+-------------------
+
+The three elements share the segment table, one read per cycle, and each
+element reads in every third cycle. Element e reads entry {e, 0} in round 0
+and entry {e, 32} in round 1. In rounds 2 to 6 it reads the next probe, whose
+address follows from the compare of the data that returns in the same cycle.
+A read that returns with an accepted probe, and the read of entry 0, load
+I_k, R_k and V_k of the element, so no read follows the last probe.
+
+The following table gives the search cycles of one iteration.
+
+=====================  ==========  ==========  ==========
+Event                  Element 1   Element 2   Element 3
+=====================  ==========  ==========  ==========
+read of entry 0        -6          -5          -4
+read of entry 32       -3          -2          -1
+compare with entry 32  0           1           2
+compare of last probe  15          16          17
+segment available      16          17          18
+=====================  ==========  ==========  ==========
+
+The compare with entry 32 is the first use of the current of the element.
+Element 3's current is registered at the end of cycle 56 and element 2's at
+the end of cycle 59, ahead of their compares.
+
+10.3 Factorization and substitution
+-----------------------------------
+
+The reciprocal chain sets the length of the iteration. The following table
+gives the cycle in which each value is available.
+
+=============================  =====  ======  ===========================
+Value                          Cycle  Unit    Inputs
+=============================  =====  ======  ===========================
+d1 = a11, pivot test 1         16     diag    Z11, R1
+r1                             23     A       residual 1, cycles 17 to 21
+r2                             24     B       residual 2, cycles 18 to 22
+p1                             23     recip   d1
+l21, l31                       27     A, B    p1
+z1                             29     B       y1 = r1, p1
+d2, pivot test 2               30     A       l21
+t32                            30     B       l31
+y2                             31     B       r2, l21, y1
+r3                             35     A       residual 3, cycles 29 to 33
+p2                             37     recip   d2
+l32, z2                        41     A, B    p2
+d3, pivot test 3               44     B       l31, l32, t32
+y3                             46     B       r3, l31, l32, y2
+p3                             51     recip   d3
+x3 = z3                        55     A       y3, p3
+i3 registered                  56     update  x3
+x2                             58     A       z2, l32, x3
+i2 registered                  59     update  x2
+x1                             61     B       z1, l31, x3, l21, x2
+i1 registered, convergence     62     update  x1
+=============================  =====  ======  ===========================
+
+A pivot test fails in the cycle after the value is available (17, 31 or
+45). The lane then stops before any current has changed.
+
+10.4 Iteration length
+---------------------
+
+ITERCYC counts an iteration from the cycle that issues its first table read
+to the cycle at whose end its currents are registered. With the schedule
+above every iteration counts 69 cycles (6 search cycles overlapped with the
+previous iteration, plus 63), and a new iteration starts every 63 cycles.
+
+The first iteration of a step starts in the cycle in which the step starts,
+with the held currents. It waits in cycle 16 until the lane has received all
+three open-circuit voltages and its three Thevenin words, and the wait is
+counted in ITERCYC. With both partners ready and the Thevenin words
+delivered within 21 cycles after the cycle in which the step starts, the
+first iteration does not wait.
+
+A lane with no element present, or a step with an iteration limit of 0, is
+done one cycle after the step starts.
