@@ -1,0 +1,55 @@
+# =============================================================================
+# flow.mk : tool commands of the build
+# =============================================================================
+
+# Synthesis
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl Makefile tools/flow.mk
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
+	DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC=$(SDC_FUNC) SIGNOFF_SDC_DIR=$(SDC_DIR) \
+	gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
+
+# Floorplan, grid and scan swap
+$(FLOORPLAN_ODB): $(SYNTH_NETLIST) $(FLOW_SCRIPTS) $(SDC_FUNC)
+	mkdir -p $(FLOW_DIR)/reports
+	laypnr -exit flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 || (tail -20 $(FLOW_DIR)/floorplan.log; exit 1)
+
+# Global placement
+# A constraint that matches nothing only warns in the tool, so its messages
+# fail the build here
+$(PLACED_ODB) $(PLACED_DEF) &: $(FLOORPLAN_ODB) flow/place.tcl
+	laypnr -exit flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || (tail -20 $(FLOW_DIR)/place.log; exit 1)
+	! grep -E "STA-036[0-9]|STA-0473" $(FLOW_DIR)/place.log
+	cat $(FLOW_DIR)/reports/place_summary.rpt
+
+# Equivalence of the synthesized netlist with the RTL
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real folder behind build/, with its inputs one level down.
+$(EQCHECK_DIR)/equivalent: $(SYNTH_NETLIST)
+	rm -rf $(EQCHECK_DIR)
+	mkdir -p $(EQCHECK_DIR)/in
+	gatesyn ref --top $(TOP) $(foreach l,$(SLOW_LIBS),--lib $(l)) -o $(EQCHECK_DIR)/in/ref.v \
+	  --findings $(EQCHECK_DIR)/in/findings.txt $(RTL_FILES) > $(EQCHECK_DIR)/ref.log 2>&1
+	cp $(SYNTH_NETLIST) $(EQCHECK_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
+	( echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files:"; \
+	  for lib in $(SLOW_LIBS); do echo "  - '$$lib'"; done; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk_core', 'clk_cfg']"; \
+	  echo "control_rule: off"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: report.json" ) > $(EQCHECK_DIR)/job.yaml
+	cd $$(cd $(EQCHECK_DIR) && pwd -P) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -1 eqcheck.log; exit $$status
+	touch $@

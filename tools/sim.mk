@@ -1,0 +1,83 @@
+# =============================================================================
+# sim.mk : testbench runs in Verilator and Poppy
+# =============================================================================
+
+RTL_FILES ?= rtl/nlsolver_pkg.sv $(filter-out rtl/nlsolver_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TB_FILES  ?= tb/nlsolver_tb.sv
+TB_TOP    ?= nlsolver_tb
+TB_RUNS   ?= tb/runs.txt
+THREADS   ?= 4
+
+SRAM_VERILOG ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SIM_MODELS   ?= tb/models/sg13g2_slgcp_1.v \
+                $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(SRAM_VERILOG)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+                $(SRAM_VERILOG)/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+
+BENCH_DIR      ?= build/tb
+BENCH_PERIOD   ?= 7.35
+BENCH_SOURCES  := $(RTL_FILES) $(TB_FILES) $(SIM_MODELS)
+
+# =============================================================================
+# Verilator
+# =============================================================================
+
+VERILATOR       ?= verilator
+VERILATOR_DIR   := $(BENCH_DIR)/verilator
+VERILATOR_BIN   := $(VERILATOR_DIR)/obj/V$(TB_TOP)
+VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+                   --timescale 1ns/1ps -DFUNCTIONAL --top-module $(TB_TOP) -j $(THREADS)
+
+$(VERILATOR_BIN): $(BENCH_SOURCES)
+	@mkdir -p $(VERILATOR_DIR)
+	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(VERILATOR_DIR)/obj $(BENCH_SOURCES) \
+	  > $(VERILATOR_DIR)/build.log 2>&1 || (tail -20 $(VERILATOR_DIR)/build.log; exit 1)
+
+# =============================================================================
+# Poppy
+# =============================================================================
+
+POPPY       ?= poppy
+POPPY_DIR   := $(BENCH_DIR)/poppy
+POPPY_FLAGS := --top $(TB_TOP) --timescale 1ns/1ps -DFUNCTIONAL --threads $(THREADS)
+
+$(POPPY_DIR)/files.f: $(BENCH_SOURCES)
+	@mkdir -p $(POPPY_DIR)
+	@printf '%s\n' $(BENCH_SOURCES) > $@
+
+# =============================================================================
+# Runs
+# =============================================================================
+
+# Each line of TB_RUNS is one run; its log is named after its plusargs
+define bench_runs
+	@failed=0; \
+	while read -r args; do \
+	  [ -z "$$args" ] && continue; \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	  log="$(1)/$$(echo "$$name" | tr '=,' '-_').log"; \
+	  seed=$$(echo "$$args" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p'); \
+	  seed=$${seed:-1}; \
+	  start=$$(date +%s%N); \
+	  $(2) > "$$log" 2>&1; \
+	  end=$$(date +%s%N); \
+	  ms=$$(( (end - start) / 1000000 )); \
+	  seconds=$$(printf '%d.%02d' $$((ms / 1000)) $$(( (ms % 1000) / 10 ))); \
+	  last=$$(grep -v '^- ' "$$log" | grep -v '^$$' | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|^ERROR' "$$log"; then \
+	    printf 'PASS  %-28s %6s s\n' "$$name" "$$seconds"; \
+	  else \
+	    printf 'FAIL  %-28s %6s s  %s\n' "$$name" "$$seconds" "$$log"; \
+	    failed=1; \
+	  fi; \
+	done < $(TB_RUNS); \
+	exit $$failed
+endef
+
+.PHONY: bench bench-poppy
+
+bench: $(VERILATOR_BIN)
+	$(call bench_runs,$(VERILATOR_DIR),$(VERILATOR_BIN) $$args +period_ns=$(BENCH_PERIOD))
+
+bench-poppy: $(POPPY_DIR)/files.f
+	$(call bench_runs,$(POPPY_DIR),$(POPPY) sim -f $(POPPY_DIR)/files.f $(POPPY_FLAGS) --seed $$seed $$args +period_ns=$(BENCH_PERIOD))
