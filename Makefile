@@ -1,0 +1,77 @@
+# =============================================================================
+# Makefile : build of the nonlinear-element compensation solver
+# =============================================================================
+
+TOP     := nlsolver
+BUILD   := build
+THREADS ?= 4
+
+RTL_FILES := rtl/nlsolver_pkg.sv $(filter-out rtl/nlsolver_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# =============================================================================
+# Kit views
+# =============================================================================
+
+KIT      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+MACROS   := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# Cells and technology as the sign-off platform has them, SRAMs from the kit
+TECH_LEF   := $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF   := $(PLATFORM)/lef/sg13g2_stdcell.lef
+MACRO_LEFS := $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef)
+SLOW_LIBS  := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+RC_TCL     := $(PLATFORM)/setRC.tcl
+
+# Cells that the platform bars; clock gates come only from the icg wrapper,
+# and scan flops only from the swap after the floorplan
+DONT_USE       := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+SYNTH_DONT_USE := $(DONT_USE) sg13g2_sdf*
+
+# =============================================================================
+# Constraints
+# =============================================================================
+
+SDC_FUNC  := constraints/$(TOP)_func.sdc
+SDC_SHIFT := constraints/$(TOP)_shift.sdc
+SDC_DIR   := /opt/signoff
+
+# =============================================================================
+# Results
+# =============================================================================
+
+SYNTH_DIR     := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+FLOW_DIR      := $(BUILD)/flow
+FLOORPLAN_ODB := $(FLOW_DIR)/floorplan.odb
+PLACED_ODB    := $(FLOW_DIR)/placed.odb
+PLACED_DEF    := $(FLOW_DIR)/placed.def
+EQCHECK_DIR   := $(BUILD)/eqcheck
+EARLY_DIR     := $(BUILD)/signoff/$(TOP).early
+
+FLOW_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
+
+export TOP THREADS RTL_FILES TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS RC_TCL DONT_USE SYNTH_DONT_USE
+export SDC_FUNC SDC_DIR SYNTH_DIR SYNTH_NETLIST FLOW_DIR
+
+.PHONY: all synth floorplan place eqcheck early clean
+
+all: place
+
+synth: $(SYNTH_NETLIST)
+
+floorplan: $(FLOORPLAN_ODB)
+
+place: $(PLACED_ODB)
+
+eqcheck: $(EQCHECK_DIR)/equivalent
+
+# Constraints and taps of the placed design
+early: $(PLACED_DEF) $(SDC_FUNC) $(SDC_SHIFT)
+	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/eqcheck $(EARLY_DIR)
+
+include tools/flow.mk

@@ -1,0 +1,57 @@
+# =============================================================================
+# setup.tcl : views, netlist and constraints of the block
+# =============================================================================
+
+set top $::env(TOP)
+set flow_dir $::env(FLOW_DIR)
+set_thread_count $::env(THREADS)
+
+# Timing views, slow corner
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty $lib
+}
+
+# Layout views and netlist, or the database of an earlier stage
+if {[info exists start_db]} {
+  read_db $start_db
+} else {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(CELL_LEF)
+  foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+  }
+  read_verilog $::env(SYNTH_NETLIST)
+  link_design $top
+}
+
+# Constraints and wire values
+read_sdc $::env(SDC_FUNC)
+source $::env(RC_TCL)
+set_dont_use $::env(DONT_USE)
+
+# Scan equivalents of the flops
+set scan_equivalent {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# Utilization basis: standard-cell area over the core left free by macros
+proc cell_utilization {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {![$master isFiller]} {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  return [list $cell_area $macro_area $core_area [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
+}
