@@ -4,6 +4,7 @@
 
 TOP     := nlsolver
 BUILD   := build
+PYTHON_EXE ?= python3
 THREADS ?= 4
 
 RTL_FILES := rtl/nlsolver_pkg.sv $(filter-out rtl/nlsolver_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -55,7 +56,7 @@ FLOW_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
 export TOP THREADS RTL_FILES TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS RC_TCL DONT_USE SYNTH_DONT_USE
 export SDC_FUNC SDC_DIR SYNTH_DIR SYNTH_NETLIST FLOW_DIR
 
-.PHONY: all synth floorplan place eqcheck early clean
+.PHONY: all synth floorplan place eqcheck early clean cases model-test check-floorplan signoff-ci ci picture
 
 all: place
 
@@ -71,7 +72,48 @@ eqcheck: $(EQCHECK_DIR)/equivalent
 early: $(PLACED_DEF) $(SDC_FUNC) $(SDC_SHIFT)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
 
+# =============================================================================
+# Reference model and vectors
+# =============================================================================
+
+cases:
+	python3 model/gen_cases.py --out tests/cases
+
+model-test:
+	python3 -m pytest -q model/test_model.py
+
+# =============================================================================
+# Own checks
+# =============================================================================
+
+# Placed design against the floorplan and scan targets
+CHECK_UTIL_MIN ?= 49
+CHECK_UTIL_MAX ?= 55
+check-floorplan: $(PLACED_DEF)
+	CHECK_DEF=$(PLACED_DEF) CHECK_FLOW="$(FLOW_SCRIPTS) flow/place.tcl" \
+	CHECK_UTIL_MIN=$(CHECK_UTIL_MIN) CHECK_UTIL_MAX=$(CHECK_UTIL_MAX) \
+	openroad -exit -no_init checks/floorplan_targets.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|FLOORPLAN)" $(FLOW_DIR)/check_floorplan.log; exit $$status
+
+# Layout picture of the placed design
+PICTURE_WIDTH ?= 900
+LAYER_PROPS   ?= $(PLATFORM)/sg13g2.lyp
+picture: $(PLACED_DEF)
+	PICTURE_WIDTH=$(PICTURE_WIDTH) LAYER_PROPS=$(LAYER_PROPS) \
+	$(PYTHON_EXE) flow/picture.py $(PLACED_DEF) $(FLOW_DIR)/placed.png
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+signoff-ci:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
+
+ci: model-test signoff-ci place check-floorplan eqcheck early
+	@echo "ci: 6 passed, 0 failed"
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/eqcheck $(EARLY_DIR)
 
 include tools/flow.mk
+include tools/sim.mk

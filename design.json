@@ -71,7 +71,8 @@
       "+test=cfg_reset",
       "+test=framing",
       "+test=registers"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/nlsolver_model.py",

@@ -203,6 +203,8 @@ resource is given in the following table.
      - lin_ready stays low until the access has landed, at most 8 cycles
    * - table or settings access becoming pending in the cycle in which beat 0 is accepted
      - the beat is accepted and starts the step; the access waits for its end
+   * - CTRL write that lands at the edge that accepts beat 0
+     - the step uses the ITERLIM held before that edge; a swap in that write takes effect first, and the step fetches from the new active bank
    * - element mask (EMASK) write during a step
      - waits for the end of the step, as every setting does
    * - CTRL write of ITERLIM during a step

@@ -101,9 +101,10 @@ The step runs as follows.
    failed or the iteration limit is reached.
 5. When every lane is done, link_tx sends the three output beats. Beat 0
    carries ``lout_first`` and the not-converged flags ``lout_nconv``.
-6. The step ends at the edge that accepts output beat 2. A pending bank swap
-   takes effect at that edge, the held currents become the first guess of the
-   next step, and STEPS counts the step.
+6. The step ends at the edge that accepts output beat 2. At the next edge a
+   pending bank swap takes effect, the held currents become the first guess of
+   the next step, STATUS and the counters are updated, and STEPS counts the
+   step. ``lin_ready`` can rise at the edge after that.
 
 With both partners always ready, the step takes at most 3 + 3 x 80 + 3 plus a
 few cycles of fetch and hand-over, within the 272 cycles of a step. The
@@ -112,10 +113,11 @@ measured figures are in section 11.
 3.2 When lin_ready is high
 --------------------------
 
-``lin_ready`` is high in a cycle only when all of the following hold at the
-preceding edge: ``clk_core`` logic out of reset, CTRL.ENABLE set, no step
-running or the running step still waiting for beat 1 or 2, and no host table,
-Thevenin-read or settings access pending (section 5.2).
+``lin_ready`` is high in a cycle only when the ``clk_core`` logic is out of
+reset and a frame is open or may start. A new frame may start when CTRL.ENABLE
+is set, no step is running, and no table, Thevenin-read or settings access is
+pending (section 5.2). Once beat 0 has been accepted, ``lin_ready`` stays high
+until beat 2 is accepted, whatever ENABLE and the host do meanwhile.
 
 Clearing CTRL.ENABLE during a step lets that step finish and deliver its
 output beats. No new step starts until ENABLE is set again.
@@ -319,7 +321,11 @@ ID (0x0000) and RSTAT (0x0004) are answered by cfg_front alone.
 5.2 Host access timing
 ----------------------
 
-Registers in cfg_back take effect in the cycle after the access is captured.
+A register write in cfg_back takes effect within two ``clk_core`` cycles after
+cfg_back sees the request level. A CTRL write that lands at the edge that
+accepts beat 0 acts on the next step, not on the one that beat starts. A
+swap that lands at that edge takes effect first, so the step's fetch reads
+the new active bank.
 The accesses in the following table wait for a condition first.
 
 ============================  ==============================================
@@ -387,6 +393,12 @@ controls the resets.
   cfg_back takes the next rising request level as a new access. A write that
   was captured therefore lands, and the data of a read is dropped.
 - The solver, the links and the pass-through are not affected.
+- RSTAT.CORE_RESET reads 1 for two ``clk_cfg`` cycles after the reset ends,
+  the reset value of its synchronizer, and core requests wait for it to clear.
+- The request level stays low for at least the two cycles of the reset
+  synchronizer, so cfg_back always sees it fall. With ``test_mode`` set the
+  synchronizer is bypassed and this margin is not given, which does not
+  matter in scan test.
 
 6.3 Access after a reset
 ------------------------

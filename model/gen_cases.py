@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import re
 import math
 import random
 import sys
@@ -834,10 +835,19 @@ CASES = {
 }
 
 
+def package_lanes():
+    """LANES as the RTL package sets it."""
+    package = Path(__file__).resolve().parent.parent / "rtl" / "nlsolver_pkg.sv"
+    found = re.search(r"localparam\s+int\s+LANES\s*=\s*(\d+)", package.read_text())
+    if not found:
+        raise SystemExit(f"no LANES in {package}")
+    return int(found.group(1))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench vectors.")
     parser.add_argument("--out", default="tests/cases", help="output folder")
-    parser.add_argument("--lanes", type=int, default=4, choices=(3, 4))
+    parser.add_argument("--lanes", type=int, default=package_lanes(), choices=(3, 4))
     parser.add_argument("--summary", action="store_true", help="print iteration counts")
     arguments = parser.parse_args()
 

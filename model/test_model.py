@@ -423,4 +423,4 @@ def test_register_reset_values_and_sign_extension():
 def test_committed_vectors_are_current():
     committed = HERE.parent / "tests" / "cases"
     for name, build in gen_cases.CASES.items():
-        assert (committed / f"{name}.hex").read_text() == build(4).render()
+        assert (committed / f"{name}.hex").read_text() == build(gen_cases.package_lanes()).render()

@@ -1,0 +1,345 @@
+# =============================================================================
+# floorplan_targets.tcl : placed design against floorplan and scan targets
+# =============================================================================
+
+# Usage: openroad -exit -no_init checks/floorplan_targets.tcl
+# Environment: TECH_LEF, CELL_LEF, MACRO_LEFS, CHECK_DEF, CHECK_FLOW (flow scripts),
+# CHECK_UTIL_MIN and CHECK_UTIL_MAX (percent)
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set failures 0
+
+proc fail {message} {
+  global failures
+  puts "FAIL $message"
+  incr failures
+}
+
+proc pass {message} {
+  puts "PASS $message"
+}
+
+proc um {value} {
+  global dbu
+  expr {double($value) / $dbu}
+}
+
+# =============================================================================
+# Outline
+# =============================================================================
+
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+set ratio [expr {double([$die dx]) / [$die dy]}]
+if {$ratio < 1.8 || $ratio > 2.2} {
+  fail [format "outline %.1f x %.1f um is not about 2:1 with the long side east-west" [um [$die dx]] [um [$die dy]]]
+} else {
+  pass [format "outline %.1f x %.1f um, ratio %.2f" [um [$die dx]] [um [$die dy]] $ratio]
+}
+
+# =============================================================================
+# Utilization: standard-cell area over the core left free by macros
+# =============================================================================
+
+set cell_area  0.0
+set macro_area 0.0
+set flops      0
+set scan_flops 0
+set macros     {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+    continue
+  }
+  if {[$master isFiller] || [string match "*_tap*" [$master getName]]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  set name [$master getName]
+  if {[regexp {^sg13g2_s?df} $name]} {
+    incr flops
+    if {[regexp {^sg13g2_sdf} $name]} {
+      incr scan_flops
+    }
+  }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+if {$utilization < $::env(CHECK_UTIL_MIN) || $utilization > $::env(CHECK_UTIL_MAX)} {
+  fail [format "utilization %.1f%% outside %s%% to %s%%" $utilization $::env(CHECK_UTIL_MIN) $::env(CHECK_UTIL_MAX)]
+} else {
+  pass [format "utilization %.1f%% (cells %.0f um2, core %.0f um2, macros %.0f um2)" $utilization $cell_area $core_area $macro_area]
+}
+
+# =============================================================================
+# Macros: rows, orientation, keep-outs
+# =============================================================================
+
+# A macro's pins are on its bottom edge in R0, so a macro in the north row or
+# the lower one of a back-to-back pair is R0, and the others are MX
+set halo 20.0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  set orientation [$inst getOrient]
+  set partner_above 0
+  set partner_below 0
+  foreach other $macros {
+    if {$other eq $inst} {
+      continue
+    }
+    set obox [$other getBBox]
+    if {[$obox xMin] < [$box xMax] && [$box xMin] < [$obox xMax]} {
+      if {[$obox yMin] == [$box yMax]} {
+        set partner_above 1
+      }
+      if {[$obox yMax] == [$box yMin]} {
+        set partner_below 1
+      }
+    }
+  }
+  if {[$box yMax] == [$core yMax] || $partner_above} {
+    set expected R0
+  } elseif {[$box yMin] == [$core yMin] || $partner_below} {
+    set expected MX
+  } else {
+    # A middle-band macro without its partner faces the logic either way
+    pass "macro $name $orientation, alone in the middle band"
+    continue
+  }
+  if {$orientation ne $expected} {
+    fail "macro $name is $orientation, its pins must face the logic ($expected)"
+  } else {
+    pass "macro $name $orientation"
+  }
+}
+
+# Macros that do not abut keep a channel for the grid
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach other $macros {
+    if {[string compare [$inst getName] [$other getName]] >= 0} {
+      continue
+    }
+    set obox [$other getBBox]
+    set gap_x [expr {max([$obox xMin] - [$box xMax], [$box xMin] - [$obox xMax])}]
+    set gap_y [expr {max([$obox yMin] - [$box yMax], [$box yMin] - [$obox yMax])}]
+    set gap [um [expr {max($gap_x, $gap_y)}]]
+    if {$gap < 0} {
+      fail "macros [$inst getName] and [$other getName] overlap"
+    } elseif {$gap > 0 && $gap < $halo} {
+      fail [format "macros %s and %s are %.1f um apart, under the %.0f um keep-out" [$inst getName] [$other getName] $gap $halo]
+    }
+  }
+}
+
+# Rows stop a keep-out short of every macro, so no cell can be placed there
+set intruders 0
+set keepout [expr {round($halo * $dbu) - 1}]
+foreach row [$block getRows] {
+  set rbox [$row getBBox]
+  foreach macro $macros {
+    set box [$macro getBBox]
+    if {[$rbox xMax] > [$box xMin] - $keepout && [$rbox xMin] < [$box xMax] + $keepout &&
+        [$rbox yMax] > [$box yMin] - $keepout && [$rbox yMin] < [$box yMax] + $keepout} {
+      incr intruders
+    }
+  }
+}
+if {$intruders} {
+  fail "$intruders rows reach into a macro keep-out of [format %.0f $halo] um"
+} else {
+  pass "rows keep [format %.0f $halo] um from every macro"
+}
+
+# North pin channel
+set north_row {}
+foreach inst $macros {
+  if {[[$inst getBBox] yMax] == [$core yMax]} {
+    lappend north_row [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  }
+}
+lappend north_row [list [$core xMin] [$core xMin]] [list [$core xMax] [$core xMax]]
+set north_row [lsort -integer -index 0 $north_row]
+set widest 0.0
+for {set i 1} {$i < [llength $north_row]} {incr i} {
+  set gap [um [expr {[lindex $north_row $i 0] - [lindex $north_row [expr {$i - 1}] 1]}]]
+  set widest [expr {max($widest, $gap)}]
+}
+if {$widest < 60.0} {
+  fail [format "north pin channel %.1f um, under 60 um" $widest]
+} else {
+  pass [format "north pin channel %.1f um" $widest]
+}
+
+# =============================================================================
+# Pins by side and layer
+# =============================================================================
+
+set sides {
+  {^(lin_|lout_|pt_in)}                              west
+  {^pt_out}                                          east
+  {^(cfg_|clk_|rst_|scan_|test_mode)}                north
+}
+set misplaced 0
+set checked 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[string match "VDD*" $name] || [string match "VSS*" $name]} {
+    continue
+  }
+  set expected ""
+  foreach {pattern side} $sides {
+    if {[regexp $pattern $name]} {
+      set expected $side
+      break
+    }
+  }
+  if {$expected eq ""} {
+    fail "port $name has no side in the floorplan targets"
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      incr checked
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni {Metal1 Metal2 Metal3 Metal4 Metal5}} {
+        fail "port $name pin on $layer"
+      }
+      set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+      set distances [dict create \
+        west  [expr {$cx - [$die xMin]}] \
+        east  [expr {[$die xMax] - $cx}] \
+        north [expr {[$die yMax] - $cy}] \
+        south [expr {$cy - [$die yMin]}]]
+      set side [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+      if {$side ne $expected} {
+        fail "port $name on the $side edge, expected $expected"
+        incr misplaced
+      }
+    }
+  }
+}
+if {$checked == 0} {
+  fail "no placed port pins"
+} elseif {$misplaced == 0} {
+  pass "$checked port pins on their sides"
+}
+
+# =============================================================================
+# Grid and routing layers
+# =============================================================================
+
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || $layer eq ""} {
+        continue
+      }
+      set name [$layer getName]
+      if {[$box isVia]} {
+        continue
+      }
+      if {$name ni {Metal1 Metal5 TopMetal1}} {
+        fail "supply net [$net getName] has a wire on $name"
+        break
+      }
+    }
+  }
+}
+foreach name {Metal1 Metal5 TopMetal1} {
+  set found 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq $name} {
+          set found 1
+          break
+        }
+      }
+      if {$found} {
+        break
+      }
+    }
+    if {$found} {
+      break
+    }
+  }
+  if {!$found} {
+    fail "the grid has no wire on $name"
+  }
+}
+pass "grid layers checked"
+
+# Flow settings: signals route on Metal5 at the highest
+set top_layers {}
+foreach path $::env(CHECK_FLOW) {
+  set handle [open $path]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {set_routing_layers.*-signal\s+(\S+)-(\S+)} $line -> low high]} {
+      lappend top_layers $high
+    }
+  }
+  close $handle
+}
+if {[llength $top_layers] == 0} {
+  fail "no set_routing_layers -signal in the flow scripts"
+}
+foreach high $top_layers {
+  if {$high ne "Metal5"} {
+    fail "flow routes signals up to $high"
+  } else {
+    pass "flow routes signals up to Metal5"
+  }
+}
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+if {$flops == 0 || $scan_flops != $flops} {
+  fail "$scan_flops of $flops flops are scan flops"
+} else {
+  pass "$flops flops, all scan flops"
+}
+foreach port {scan_en test_mode} {
+  if {[$block findBTerm $port] eq "NULL"} {
+    fail "port $port missing"
+  }
+}
+for {set chain 0} {$chain < 8} {incr chain} {
+  foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    if {[$block findBTerm $port] eq "NULL"} {
+      fail "port $port missing"
+    }
+  }
+}
+
+# =============================================================================
+# Verdict
+# =============================================================================
+
+if {$failures} {
+  puts "FLOORPLAN TARGETS FAIL: $failures"
+  exit 1
+}
+puts "FLOORPLAN TARGETS PASS"
