@@ -44,7 +44,7 @@ and lane_recip (pivot reciprocals). SRAMs, clock gates and synchronizers are
 behind the wrappers sram_256x48, sram_256x32, icg, sync_2ff and reset_sync.
 
 The package constant ``LANES`` sets the number of lanes (4 or 3). The value
-chosen, and the cell counts that decided it, are given in section 11.
+chosen, and the cell counts that decided it, are given in section 11.1.
 
 2. Number formats
 =================
@@ -582,3 +582,92 @@ first iteration does not wait.
 
 A lane with no element present, or a step with an iteration limit of 0, is
 done one cycle after the step starts.
+
+11. Floorplan and sizes
+=======================
+
+11.1 Lane count
+---------------
+
+The first synthesis was run at both lane counts that the architecture
+allows, with the slow-corner library. The counts are listed in the following
+table.
+
+=====  ========  =========  ===========  ======  ===========================
+LANES  Cells     Registers  Clock gates  SRAMs   Standard-cell area (scan)
+=====  ========  =========  ===========  ======  ===========================
+4      62,879    7,924      191          10      1,026,778 um2
+3      48,363    6,216      150          8       796,064 um2
+=====  ========  =========  ===========  ======  ===========================
+
+LANES = 3 lands nearer the planned 31,000 instances and is the value built.
+Both counts lie above the plan, because each lane holds three multipliers
+(two multiply-accumulate units and the reciprocal's), and the kit has no full
+adder cell, so each adder bit is built from several two-input cells. The cell
+count is listed as an open item against the plan's estimate. It stays below
+the specification's ceiling.
+
+11.2 Core size
+--------------
+
+Utilization is standard-cell area, with every flop counted as its scan
+equivalent and without fill, over the core area left free by the macros. The
+core is sized for 51% on this basis and an aspect of 2:1. At LANES = 3 the
+cells take 796,064 um2 and the eight macros 502,715 um2, so the core is
+502,715 + 796,064 / 0.51 = 2.06 mm2, 2031 x 1017 um. The die adds a margin of
+10 um east and west and 11 um north and south for the pins.
+
+11.3 Macros and logic
+---------------------
+
+The macros stand in rows along the north and south core edges with their
+pins facing the middle band. The south row holds lane 0's two tables at the
+west and lane 1's segment table at the east, in orientation MX. The north row
+holds lane 2's two tables at the west, in orientation R0, which leaves the
+north-east corner and a channel of about 1000 um for the north pins. The
+Thevenin banks stand back to back at the west end of the middle band (lower
+R0, upper MX), 150 um from the west edge, so that link_rx, link_tx and the
+first pass-through stage fit between them and the west pins. Lane 1's
+voltage table stands alone at the east end of the middle band, 100 um from
+the east edge. Every macro keeps a 20 um keep-out, in which no row is left.
+
+The link units and the first pass-through stage are held in a region along
+the west edge, and the second pass-through stage in a region along the east
+edge. The rest of the logic is placed freely.
+
+11.4 Pins
+---------
+
+The west edge carries both links and ``pt_in``, the east edge ``pt_out``, and
+the north edge the register port, clocks, resets and test ports. Each
+``pt_out[i]`` stands level with ``pt_in[i]``. The links' pins are grouped in
+order, with valid and ready next to the data. The clocks enter in the middle
+of the north channel. Pins use Metal2 to Metal4.
+
+11.5 Power grid
+---------------
+
+Metal1 rails feed the cells. Metal5 stripes run east-west over about 9.5% of
+the layer and cross every SRAM's Metal4 supply pins (VDD!, VDDARRAY! and
+VSS!), with VDDARRAY joined to VDD. TopMetal1 stripes run north-south and are
+the block's supply pins. TopMetal2 is left to the chip. Signals route on
+Metal2 to Metal5.
+
+11.6 Timing budgets
+-------------------
+
+The SRAM read path sets the tightest register stage. At the slow corner clock
+to DOUT is 5.26 to 5.40 ns. With the 5% late derate and 0.21 ns of setup
+uncertainty this leaves 7.35 - 0.21 - 1.05 x 5.40 = 1.47 ns for the wire and
+the setup of the capturing flop, so no logic stands between DOUT and that
+flop.
+
+The port budgets leave the following time inside the block at the slow
+corner, before derates. The link ports get 7.35 - 0.21 - 2.8 = 4.34 ns for the
+input path to the first register and for the register to the output. The
+pass-through input gets 4.04 ns, its output 3.64 ns, and the register port
+20 - 0.21 - 9 = 10.79 ns.
+
+SRAM address, data and mask inputs need up to 1.08 ns of hold at the slow
+corner and 0.42 ns at the fast one. The registers in front of them are on
+the same clock, so the flow adds delay cells on these inputs at hold repair.
