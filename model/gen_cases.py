@@ -636,6 +636,13 @@ def case_limits(lanes):
     case.step(0, [[6.0, 0, 0], [0.3, 0, 0], [-6.0, 6.0, 0], [1.0, -0.6, 0]][:lanes])
     case.step(0, [[6.0, 0, 0], [0.3, 0, 0], [-6.0, 6.0, 0], [1.0, -0.6, 0]][:lanes])
     case.status_reads()
+
+    # Z_ii + R_k above +128 pu saturates
+    for lane in range(lanes):
+        case.load_thevenin(2, lane, [[127.9, 0.0, 0.0], [0.0, 127.9, 0.0], [0.0, 0.0, 1.0]])
+    case.ctrl(enable=1, iterlim=3, swap=1)
+    case.step(2, [[6.0, 0, 0], [0.3, 0, 0], [-6.0, 6.0, 0], [1.0, -0.6, 0]][:lanes])
+    case.status_reads()
     return case
 
 
