@@ -106,9 +106,24 @@ The step runs as follows.
    the next step, STATUS and the counters are updated, and STEPS counts the
    step. ``lin_ready`` can rise at the edge after that.
 
-With both partners always ready, the step takes at most 3 + 3 x 80 + 3 plus a
-few cycles of fetch and hand-over, within the 272 cycles of a step. The
-measured figures are in section 11.
+With both partners always ready, the cycles of a step with three iterations
+in every lane are about as in the following table. Cycle 0 is the edge that
+accepts beat 0.
+
+=========================  =========  =====================================
+Event                      Cycle      Note
+=========================  =========  =====================================
+beats 1 and 2 accepted     1, 2       lin_ready falls at the edge of beat 2
+Thevenin words broadcast   1 to 9     three words a lane, one a cycle
+iteration 1 ends           about 69   search from cycle 0, section 10
+iteration 2 ends           about 132  a new iteration every 63 cycles
+iteration 3 ends           about 195
+last output beat accepted  201        measured, lout_ready high throughout
+=========================  =========  =====================================
+
+The step therefore takes 201 cycles against the 272 of a time step, and the
+last iteration could take up to 80 cycles with 53 to spare. The testbench
+measures both figures (section 10.4 defines the iteration count).
 
 3.2 When lin_ready is high
 --------------------------
