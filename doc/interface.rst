@@ -169,7 +169,9 @@ field and k the segment.
      - lane l voltage table, V_k, 32 bits
      - RW, waits for no step
 
-With LANES = 3, the lane 3 windows ignore writes and read 0.
+With LANES = 3, SEGCNT3, the EMASK bits of lane 3 and the lane 3 windows
+act as unused addresses. Accesses to them are acknowledged without waiting
+for a step to end, writes are ignored and reads return 0.
 
 6. Where requests meet
 ======================

@@ -424,8 +424,8 @@ class Nlsolver:
         if ACTIVE_BANK <= address < ACTIVE_BANK + 0x800:
             return self.swap_pending or not write
         if address in SETTINGS:
-            return write
-        if LANE_BASE <= address < LANE_BASE + 4 * LANE_STRIDE:
+            return write and address != SEGCNT + 4 * self.lanes
+        if LANE_BASE <= address < LANE_BASE + self.lanes * LANE_STRIDE:
             return (address & 0x0FFF) < 0x0C00
         return False
 
