@@ -37,7 +37,10 @@ for the chip over the whole block.
 other. Both enter near the middle of the north edge, and the trees are built
 inside the block. ``rst_core_n`` and ``rst_cfg_n`` may be asserted at any
 time, without a clock, and are released through synchronizers inside the
-block. Each may be used alone, as section 6 of the specification describes.
+block. Each may be used alone once both domains have been reset after power-up, as
+section 6 of the specification describes. At power-up both resets must be
+asserted: a ``clk_cfg`` domain that was never reset can hold an unknown
+request level, which the core domain would take for an access.
 In scan test, ``test_mode`` bypasses the synchronizers.
 
 4. Timing at the ports

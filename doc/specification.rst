@@ -377,7 +377,8 @@ taken effect.
 =========
 
 Each clock domain has one asynchronous reset, released through reset_sync in
-its own domain. ``test_mode`` bypasses both synchronizers so that the tester
+its own domain. Both resets are asserted at power-up. After that either may
+be asserted alone. ``test_mode`` bypasses both synchronizers so that the tester
 controls the resets.
 
 6.1 Reset of clk_core alone

@@ -1,0 +1,68 @@
+# =============================================================================
+# checks.mk : scan flush, reset unknowns and clock skew report
+# =============================================================================
+
+CHECK_DIR = $(BUILD)/checks
+
+.PHONY: check-scan check-xprop report-skew
+
+# =============================================================================
+# Scan flush
+# =============================================================================
+
+# The newest stitched layout is checked: routed, clock tree or placed
+SCAN_LAYOUTS ?= $(FLOW_DIR)/routed.def $(FLOW_DIR)/cts.def $(FLOW_DIR)/stitched.def
+SCAN_CHAINS  ?= $(FLOW_DIR)/reports/chains.rpt
+SCAN_DIR     = $(CHECK_DIR)/scan
+CELL_MODELS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                $(filter-out tb/models/%,$(SIM_MODELS))
+SCAN_SOURCES = $(SCAN_DIR)/netlist.v $(CELL_MODELS) checks/scan_flush_tb.sv
+
+check-scan:
+	@mkdir -p $(SCAN_DIR)
+	@layout=$$(ls -t $(SCAN_LAYOUTS) 2>/dev/null | head -1); \
+	  if [ -z "$$layout" ]; then echo "FAIL no stitched layout in $(FLOW_DIR)"; exit 1; fi; \
+	  if [ ! -f $(SCAN_CHAINS) ]; then echo "FAIL no chain report $(SCAN_CHAINS)"; exit 1; fi; \
+	  SCAN_DEF=$$layout SCAN_NETLIST=$(SCAN_DIR)/netlist.v \
+	  openroad -exit -no_init checks/scan_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 \
+	    || { tail -5 $(SCAN_DIR)/netlist.log; exit 1; }; \
+	  tail -1 $(SCAN_DIR)/netlist.log
+	@awk '$$1 ~ /^[0-9]+$$/ && NF == 6 { print "+length" $$1 "=" $$3 }' $(SCAN_CHAINS) > $(SCAN_DIR)/lengths.f
+	$(sim_scan_flush)
+
+# =============================================================================
+# Unknown control outputs after each reset
+# =============================================================================
+XPROP_DIR     = $(CHECK_DIR)/xprop
+XPROP_SOURCES = $(RTL_FILES) $(SIM_MODELS) checks/xprop_reset_tb.sv
+
+check-xprop:
+	@mkdir -p $(XPROP_DIR)
+	$(sim_xprop)
+
+# =============================================================================
+# Clock insertion, skew and port-register spread
+# =============================================================================
+
+# Routed layout if it is the newest, else the clock tree's
+SKEW_LAYOUTS ?= $(FLOW_DIR)/routed.def $(FLOW_DIR)/cts.def
+SKEW_DIR     = $(CHECK_DIR)/skew
+
+report-skew:
+	@mkdir -p $(SKEW_DIR)
+	@layout=$$(ls -t $(SKEW_LAYOUTS) 2>/dev/null | head -1); \
+	  if [ -z "$$layout" ]; then echo "FAIL no clock tree or routed layout in $(FLOW_DIR)"; exit 1; fi; \
+	  case $$layout in *routed*) stage=routed ;; *) stage=cts ;; esac; \
+	  failed=0; \
+	  for corner in slow fast; do \
+	    if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	    SKEW_DEF=$$layout SKEW_STAGE=$$stage SKEW_CORNER=$$corner SKEW_LIBS="$$libs" SKEW_DIR=$(SKEW_DIR) \
+	    openroad -exit -no_init checks/port_skew.tcl > $(SKEW_DIR)/$$corner.log 2>&1 || failed=1; \
+	    sed -n '/^Input:/,$$p' $(SKEW_DIR)/$$corner.log; \
+	    grep -q "^SKEW REPORT DONE" $(SKEW_DIR)/$$corner.log || failed=1; \
+	    echo; \
+	  done; \
+	  exit $$failed
+
+include tools/checks.mk
