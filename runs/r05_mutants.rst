@@ -20,3 +20,17 @@ lane_ctrl: iteration counter stuck            ITERCYC checked against its range
 lane_table: segment read returns V_k          read-back of I, R and V of every lane
 cfg_back: SEGCNT3 writable at three lanes     SEGCNT3 and lane 3 windows read 0
 ============================================  ==========================================
+
+After those tests, the
+same check gave 30 of 30 over all modules and 18 of 20 in control logic. Two
+survivors remain, and no test at the ports could be found for them:
+
+- lane_table ``voltage_read_q`` stuck at 1: the voltage table's read
+  register then loads every cycle. The macro's output changes only on a
+  read, so it loads the same word, except after a core reset, and nothing
+  reads that register before the next table read reloads it.
+- lane_ctrl ``a_go`` stuck at 1 in lane 1: multiply-accumulate unit A then
+  also runs in idle cycles. Every sum starts with a fresh load and its
+  result is taken at its scheduled cycle, so the extra work is never read.
+
+Both are listed as weaknesses of the bench rather than answered by a test.
