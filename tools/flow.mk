@@ -24,6 +24,26 @@ $(PLACED_ODB) $(PLACED_DEF) &: $(FLOORPLAN_ODB) flow/place.tcl
 	! grep -E "STA-036[0-9]|STA-0473" $(FLOW_DIR)/place.log
 	cat $(FLOW_DIR)/reports/place_summary.rpt
 
+# Scan chains stitched by location
+$(STITCHED_ODB): $(PLACED_ODB) flow/stitch.tcl
+	laypnr -exit flow/stitch.tcl > $(FLOW_DIR)/stitch.log 2>&1 || (tail -20 $(FLOW_DIR)/stitch.log; exit 1)
+	grep -E "^Chain" $(FLOW_DIR)/stitch.log
+
+# Clock trees, timing repair at both corners and detailed placement
+$(CTS_ODB): $(STITCHED_ODB) flow/cts.tcl $(SDC_SHIFT)
+	laypnr -exit flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || (tail -20 $(FLOW_DIR)/cts.log; exit 1)
+	cat $(FLOW_DIR)/reports/cts_summary.rpt
+
+# Global route, antennas and detailed route
+$(ROUTED_ODB): $(CTS_ODB) flow/route.tcl
+	laypnr -exit flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || (tail -20 $(FLOW_DIR)/route.log; exit 1)
+	cat $(FLOW_DIR)/reports/route_summary.rpt
+
+# Fill, checks and the final database
+$(FINAL_ODB) $(FINAL_DEF) &: $(ROUTED_ODB) flow/finish.tcl
+	laypnr -exit flow/finish.tcl > $(FLOW_DIR)/finish.log 2>&1 || (tail -20 $(FLOW_DIR)/finish.log; exit 1)
+	cat $(FLOW_DIR)/reports/final_summary.rpt
+
 # Equivalence of the synthesized netlist with the RTL
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real folder behind build/, with its inputs one level down.
