@@ -23,7 +23,13 @@ CELL_LEF   := $(PLATFORM)/lef/sg13g2_stdcell.lef
 MACRO_LEFS := $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef)
 SLOW_LIBS  := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+FAST_LIBS  := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+              $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
 RC_TCL     := $(PLATFORM)/setRC.tcl
+RCX_RULES  := $(PLATFORM)/rcx_patterns.rules
+CELL_GDS   := $(PLATFORM)/gds/sg13g2_stdcell.gds
+MACRO_GDS  := $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/gds/$(m).gds)
+LAYER_MAP  := $(PLATFORM)/sg13g2.map
 
 # Cells that the platform bars; clock gates come only from the icg wrapper,
 # and scan flops only from the swap after the floorplan
@@ -48,15 +54,22 @@ FLOW_DIR      := $(BUILD)/flow
 FLOORPLAN_ODB := $(FLOW_DIR)/floorplan.odb
 PLACED_ODB    := $(FLOW_DIR)/placed.odb
 PLACED_DEF    := $(FLOW_DIR)/placed.def
+STITCHED_ODB  := $(FLOW_DIR)/stitched.odb
+CTS_ODB       := $(FLOW_DIR)/cts.odb
+ROUTED_ODB    := $(FLOW_DIR)/routed.odb
+FINAL_ODB     := $(FLOW_DIR)/final.odb
+FINAL_DEF     := $(FLOW_DIR)/final.def
+FINAL_GDS     := $(FLOW_DIR)/$(TOP).gds
 EQCHECK_DIR   := $(BUILD)/eqcheck
 EARLY_DIR     := $(BUILD)/signoff/$(TOP).early
 
 FLOW_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
 
-export TOP THREADS RTL_FILES TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS RC_TCL DONT_USE SYNTH_DONT_USE
-export SDC_FUNC SDC_DIR SYNTH_DIR SYNTH_NETLIST FLOW_DIR
+export TOP THREADS RTL_FILES TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RC_TCL RCX_RULES DONT_USE SYNTH_DONT_USE
+export SDC_FUNC SDC_SHIFT SDC_DIR SYNTH_DIR SYNTH_NETLIST FLOW_DIR
 
-.PHONY: all synth floorplan place eqcheck early clean cases model-test check-floorplan signoff-ci ci picture
+.PHONY: all synth floorplan place stitch cts route finish gds eqcheck early clean cases model-test \
+        check-floorplan signoff-ci ci picture picture-final signoff
 
 all: place
 
@@ -65,6 +78,16 @@ synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
 
 place: $(PLACED_ODB)
+
+stitch: $(STITCHED_ODB)
+
+cts: $(CTS_ODB)
+
+route: $(ROUTED_ODB)
+
+finish: $(FINAL_DEF)
+
+gds: $(FINAL_GDS)
 
 eqcheck: $(EQCHECK_DIR)/equivalent
 
@@ -101,6 +124,29 @@ LAYER_PROPS   ?= $(PLATFORM)/sg13g2.lyp
 picture: $(PLACED_DEF)
 	PICTURE_WIDTH=$(PICTURE_WIDTH) LAYER_PROPS=$(LAYER_PROPS) \
 	$(PYTHON_EXE) flow/picture.py $(PLACED_DEF) $(FLOW_DIR)/placed.png
+
+# Layout picture of the routed and filled design
+picture-final: $(FINAL_DEF)
+	PICTURE_WIDTH=$(PICTURE_WIDTH) LAYER_PROPS=$(LAYER_PROPS) \
+	$(PYTHON_EXE) flow/picture.py $(FINAL_DEF) $(FLOW_DIR)/final.png
+
+# =============================================================================
+# GDS
+# =============================================================================
+
+# Cells and macros from their kit layouts, with the platform's layer map
+$(FINAL_GDS): $(FINAL_DEF) flow/stream.py
+	LAYER_MAP=$(LAYER_MAP) CELL_GDS="$(CELL_GDS) $(MACRO_GDS)" \
+	$(PYTHON_EXE) flow/stream.py $(FINAL_DEF) $@ > $(FLOW_DIR)/stream.log 2>&1 || (tail -20 $(FLOW_DIR)/stream.log; exit 1)
+	tail -3 $(FLOW_DIR)/stream.log
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+SIGNOFF_JOBS ?= 8
+signoff: $(FINAL_DEF) $(FINAL_GDS)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full
 
 # =============================================================================
 # Continuous integration

@@ -70,6 +70,13 @@ set_output_delay {*}$cfg_clock -max 20.0 $cfg_outputs
 set_output_delay {*}$cfg_clock -min 0.0  $cfg_outputs
 
 # =============================================================================
+# Asynchronous resets
+# =============================================================================
+
+# The tester holds both resets steady through a shift and they reach the other clock's reset status synchronizer, so their paths are bounded by the shift period and not by the crossing bound below
+set_max_delay -ignore_clock_latency 50.0 -from [get_ports {rst_core_n rst_cfg_n}]
+
+# =============================================================================
 # clk_core and clk_cfg crossings
 # =============================================================================
 

@@ -125,15 +125,21 @@ place_table $segment_table 0 $core_x0  $core_y0 MX
 place_table $voltage_table 0 $second_x $core_y0 MX
 place_table $segment_table 1 $last_x   $core_y0 MX
 
-# Thevenin banks back to back at the west end of the middle band
-set bank_x [track_up [expr {$core_x0 + $west_strip}]]
-place_macro -macro_name [lindex $banks 0] -location [list $bank_x [expr {$middle - $tall}]] -orientation R0 -exact
-place_macro -macro_name [lindex $banks 1] -location [list $bank_x $middle] -orientation MX -exact
+# Paired macros in the middle band stand a keep-out apart, back to back. The
+# kit's layouts hold Metal2 within 0.03 um of their edges, so abutted macros
+# break the Metal2 spacing rule along the whole seam.
+set lower_y [expr {$middle - $halo / 2 - $tall}]
+set upper_y [expr {$middle + $halo / 2}]
 
-# Voltage tables of lanes 1 and 3 back to back at the east end of the middle band
+# Thevenin banks at the west end of the middle band
+set bank_x [track_up [expr {$core_x0 + $west_strip}]]
+place_macro -macro_name [lindex $banks 0] -location [list $bank_x $lower_y] -orientation R0 -exact
+place_macro -macro_name [lindex $banks 1] -location [list $bank_x $upper_y] -orientation MX -exact
+
+# Voltage tables of lanes 1 and 3 at the east end of the middle band
 set east_x [track_down [expr {$core_x1 - $east_strip - $narrow}]]
-place_table $voltage_table 1 $east_x [expr {$middle - $tall}] R0
-place_table $voltage_table 3 $east_x $middle                  MX
+place_table $voltage_table 1 $east_x $lower_y R0
+place_table $voltage_table 3 $east_x $upper_y MX
 
 # Macros inside the core and apart from each other
 set core  [$block getCoreArea]
@@ -156,6 +162,24 @@ foreach inst [$block getInsts] {
 }
 
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Wires into a macro's pins turn in front of its pin edge, so a band beyond
+# the halo there takes no cells in global placement
+set pin_band 15.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    set pin_y0 [expr {[$box yMax] + round($halo * $dbu)}]
+  } else {
+    set pin_y0 [expr {[$box yMin] - round(($halo + $pin_band) * $dbu)}]
+  }
+  set pin_y1 [expr {$pin_y0 + round($pin_band * $dbu)}]
+  set blockage [odb::dbBlockage_create $block [$box xMin] $pin_y0 [$box xMax] $pin_y1]
+  $blockage setSoft
+}
 
 # North pin channel between lane 2's tables and lane 3's segment table
 set channel_x0 [expr {$second_x + $narrow + $halo}]
@@ -193,11 +217,18 @@ set clock_x [expr {($channel_x0 + $channel_x1) / 2}]
 set_io_pin_constraint -pin_names {clk_core clk_cfg} -region top:[expr {$clock_x - 10}]-[expr {$clock_x + 10}]
 set_io_pin_constraint -pin_names [lsearch -all -inline -not -regexp $north_pins {^clk_}] \
   -region top:[expr {$channel_x0 + 5}]-[expr {$channel_x1 - 5}]
-set_io_pin_constraint -pin_names $west_pins -region left:*
-set_io_pin_constraint -pin_names $east_pins -region right:*
+# The pass-through bus enters above the Thevenin banks and crosses the die in
+# a band clear of every macro, where it has Metal3 as well as Metal5. Across a
+# macro it had Metal5 alone, beside the grid's stripes, and overflowed there.
+set pass_y0 [expr {$upper_y + $tall + $halo}]
+set pass_y1 [expr {$north_y - $halo}]
+set pass_in [lsort -dictionary [lsearch -all -inline $west_pins {pt_in*}]]
+set links   [lsearch -all -inline -not $west_pins {pt_in*}]
+set_io_pin_constraint -pin_names $pass_in -region left:$pass_y0-$pass_y1
+set_io_pin_constraint -pin_names $links   -region left:[expr {$core_y0 + $row_span}]-$pass_y0
+set_io_pin_constraint -pin_names $east_pins -region right:$pass_y0-$pass_y1
 
 # Pass-through bus in bit order, each output level with its input
-set pass_in  [lsort -dictionary [lsearch -all -inline $west_pins {pt_in*}]]
 set mirrored {}
 foreach pin $pass_in {
   lappend mirrored $pin [string map {pt_in pt_out} $pin]

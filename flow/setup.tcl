@@ -6,9 +6,14 @@ set top $::env(TOP)
 set flow_dir $::env(FLOW_DIR)
 set_thread_count $::env(THREADS)
 
-# Timing views, slow corner
+# Timing views, slow corner, and the fast corner for stages that repair hold
 foreach lib $::env(SLOW_LIBS) {
   read_liberty $lib
+}
+if {[info exists both_modes]} {
+  foreach lib $::env(FAST_LIBS) {
+    read_liberty $lib
+  }
 }
 
 # Layout views and netlist, or the database of an earlier stage
@@ -25,8 +30,21 @@ if {[info exists start_db]} {
 }
 
 # Constraints and wire values
-read_sdc $::env(SDC_FUNC)
+# From the clock tree on, both modes are timed at both corners, so that the
+# scan paths of the shift mode get hold repair too
+if {[info exists both_modes]} {
+  read_sdc -mode func  $::env(SDC_FUNC)
+  read_sdc -mode shift $::env(SDC_SHIFT)
+  define_scene func_slow  -mode func  -liberty $::env(SLOW_LIBS)
+  define_scene func_fast  -mode func  -liberty $::env(FAST_LIBS)
+  define_scene shift_slow -mode shift -liberty $::env(SLOW_LIBS)
+  define_scene shift_fast -mode shift -liberty $::env(FAST_LIBS)
+  set_mode func
+} else {
+  read_sdc $::env(SDC_FUNC)
+}
 source $::env(RC_TCL)
+set_extraction_rules_file $::env(RCX_RULES)
 set_dont_use $::env(DONT_USE)
 
 # Scan equivalents of the flops
