@@ -73,3 +73,16 @@ $(EQCHECK_DIR)/equivalent: $(SYNTH_NETLIST)
 	cd $$(cd $(EQCHECK_DIR) && pwd -P) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -1 eqcheck.log; exit $$status
 	touch $@
+
+# Hand-off views, one corner a session
+$(VIEW_DIR)/$(TOP).lef: $(FINAL_ODB) $(FINAL_GDS) flow/views.tcl $(SDC_FUNC)
+	mkdir -p $(VIEW_DIR)
+	for corner in slow typ fast; do \
+	  libs="$(VIEW_LIBS_slow)"; \
+	  [ $$corner = typ ] && libs="$(VIEW_LIBS_typ)"; \
+	  [ $$corner = fast ] && libs="$(VIEW_LIBS_fast)"; \
+	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DIR=$(VIEW_DIR) \
+	  laypnr -exit flow/views.tcl > $(VIEW_DIR)/$$corner.log 2>&1 || { tail -20 $(VIEW_DIR)/$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL_GDS) $(VIEW_DIR)/$(TOP).gds
+	ls $(VIEW_DIR)
