@@ -69,7 +69,7 @@ export TOP THREADS RTL_FILES TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RC
 export SDC_FUNC SDC_SHIFT SDC_DIR SYNTH_DIR SYNTH_NETLIST FLOW_DIR
 
 .PHONY: all synth floorplan place stitch cts route finish gds eqcheck early clean cases model-test \
-        check-floorplan signoff-ci ci picture picture-final signoff
+        check-floorplan signoff-ci ci picture picture-final signoff views
 
 all: place
 
@@ -144,16 +144,34 @@ $(FINAL_GDS): $(FINAL_DEF) flow/stream.py
 # Sign-off
 # =============================================================================
 
-SIGNOFF_JOBS ?= 8
+# Whole sign-off of the final layout, then the project's own checks.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?=
 signoff: $(FINAL_DEF) $(FINAL_GDS)
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS)
+	$(MAKE) check-floorplan check-scan check-xprop report-skew views
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+VIEW_DIR  := $(BUILD)/views
+TYP_LIBS  := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+             $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+VIEW_LIBS_slow := $(SLOW_LIBS)
+VIEW_LIBS_typ  := $(TYP_LIBS)
+VIEW_LIBS_fast := $(FAST_LIBS)
+
+views: $(VIEW_DIR)/$(TOP).lef
 
 # =============================================================================
 # Continuous integration
 # =============================================================================
 
 signoff-ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci
 
 ci: model-test signoff-ci place check-floorplan eqcheck early
 	@echo "ci: 6 passed, 0 failed"
@@ -163,3 +181,4 @@ clean:
 
 include tools/flow.mk
 include tools/sim.mk
+include checks/checks.mk

@@ -30,7 +30,10 @@ set_case_analysis 0 [get_ports scan_en]
 # Environment
 # =============================================================================
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The outside driver belongs to the chip, so the block's timing views leave it out
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 set_timing_derate -early 0.95 -cell_delay

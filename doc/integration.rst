@@ -68,9 +68,12 @@ running while the block's core domain is in reset.
 
 The grid uses Metal1 rails, Metal5 stripes running east-west and TopMetal1
 stripes running north-south, which are the block's supply pins. The chip's
-TopMetal2 straps are assumed to cross the TopMetal1 stripes and to feed each
-of them with vias at their crossings. The feed points given to sign-off for
-the static IR-drop analysis are these crossings. The specification's limit
+TopMetal2 straps are assumed to run east-west across the block, a VDD strap
+every 200 um from 120 um above the block's south edge and a VSS strap every
+200 um from 20 um, and to feed every TopMetal1 stripe of their net with vias
+where they cross it. The 135 VDD and 162 VSS crossings are the feed points
+given to sign-off for the static IR-drop analysis. A chip with fewer or
+narrower straps must check the block's drop again with its own feed points. The specification's limit
 of 3% per rail covers the block's own grid only; the chip's straps and
 bumps add their own drop on top.
 

@@ -645,7 +645,11 @@ Thevenin banks stand back to back at the west end of the middle band (lower
 R0, upper MX), 150 um from the west edge, so that link_rx, link_tx and the
 first pass-through stage fit between them and the west pins. Lane 1's
 voltage table stands alone at the east end of the middle band, 100 um from
-the east edge. Every macro keeps a 20 um keep-out, in which no row is left.
+the east edge. Every macro keeps a 20 um keep-out, in which no row is left,
+also between the two banks: the kit's layouts hold Metal2 within 0.03 um of
+their edges, so abutted macros break the Metal2 and well spacing rules along
+their seam. A band of 15 um in front of each macro's pin edge is kept free of
+cells, so that the wires into the pins can turn there.
 
 The link units and the first pass-through stage are held in a region along
 the west edge, and the second pass-through stage in a region along the east
@@ -655,10 +659,14 @@ edge. The rest of the logic is placed freely.
 ---------
 
 The west edge carries both links and ``pt_in``, the east edge ``pt_out``, and
-the north edge the register port, clocks, resets and test ports. Each
-``pt_out[i]`` stands level with ``pt_in[i]``. The links' pins are grouped in
-order, with valid and ready next to the data. The clocks enter in the middle
-of the north channel. Pins use Metal2 to Metal4.
+the north edge the register port, clocks, resets and test ports. The
+pass-through pins stand in a band between the upper Thevenin bank and the
+north macro row, and each ``pt_out[i]`` stands level with ``pt_in[i]``, so
+that the bus crosses the die clear of every macro, on Metal3 as well as
+Metal5. Across a macro it had Metal5 alone beside the grid's stripes, and
+global routing overflowed there. The links' pins stand below that band,
+grouped in order with valid and ready next to the data. The clocks enter in
+the middle of the north channel. Pins use Metal2 to Metal4.
 
 11.5 Power grid
 ---------------
