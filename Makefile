@@ -69,7 +69,7 @@ export TOP THREADS RTL_FILES TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RC
 export SDC_FUNC SDC_SHIFT SDC_DIR SYNTH_DIR SYNTH_NETLIST FLOW_DIR
 
 .PHONY: all synth floorplan place stitch cts route finish gds eqcheck early clean cases model-test \
-        check-floorplan signoff-ci ci picture picture-final signoff views
+        check-floorplan signoff-ci ci picture picture-final picture-congestion signoff views
 
 all: place
 
@@ -129,6 +129,11 @@ picture: $(PLACED_DEF)
 picture-final: $(FINAL_DEF)
 	PICTURE_WIDTH=$(PICTURE_WIDTH) LAYER_PROPS=$(LAYER_PROPS) \
 	$(PYTHON_EXE) flow/picture.py $(FINAL_DEF) $(FLOW_DIR)/final.png
+
+# Global-route congestion marked on the placed layout
+picture-congestion: $(ROUTED_ODB)
+	PICTURE_WIDTH=$(PICTURE_WIDTH) LAYER_PROPS=$(LAYER_PROPS) \
+	$(PYTHON_EXE) flow/congestion_picture.py $(PLACED_DEF) $(FLOW_DIR)/reports/congestion.rpt $(FLOW_DIR)/congestion.png
 
 # =============================================================================
 # GDS
