@@ -10,17 +10,24 @@ at the slow corner with 5% derates and 0.21 ns setup uncertainty. Placed runs
 use estimated wires and ideal clocks. Area is standard-cell area without
 macros.
 
-===  ===========  =====  ======  ========  ========  ====  ========  ===  ===========  ======  ==========================
-Run  Commit       LANES  Stage   WNS (ns)  TNS (ns)  Hold  Overflow  DRC  Area (um2)   Cells   Record
-===  ===========  =====  ======  ========  ========  ====  ========  ===  ===========  ======  ==========================
-r01  e9670a1      4      placed  +0.341    0         -     112 [1]   -    1,026,778    62,879  r01_r02_lane_count.rst
-r02  e9670a1 [2]  3      placed  -0.103    -0.163    -     -         -    796,064      48,363  r01_r02_lane_count.rst
-r03  3f4cdeb      3      placed  +0.374    0         -     -         -    826,468 [3]  48,363  r03_placed_three_lanes.rst
-===  ===========  =====  ======  ========  ========  ====  ========  ===  ===========  ======  ==========================
+===  ===========  =====  ==========  ========  ========  =========  ========  ===  ===========  ==========  ==========================
+Run  Commit       LANES  Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)   Cells       Record
+===  ===========  =====  ==========  ========  ========  =========  ========  ===  ===========  ==========  ==========================
+r01  e9670a1      4      placed      +0.341    0         -          112 [1]   -    1,026,778    62,879      r01_r02_lane_count.rst
+r02  e9670a1 [2]  3      placed      -0.103    -0.163    -          -         -    796,064      48,363      r01_r02_lane_count.rst
+r03  3f4cdeb      3      placed      +0.374    0         -          -         -    826,468 [3]  48,363      r03_placed_three_lanes.rst
+r06  30ba16b [4]  3      routed      +0.607    0         +0.030     -         0    855,207      54,859 [5]  r06_first_full_pass.rst
+r07  332e2fa      3      routed      +0.553    0         +0.032     4 [6]     0    870,302      55,591 [5]  r07_full_pass_fixed.rst
+===  ===========  =====  ==========  ========  ========  =========  ========  ===  ===========  ==========  ==========================
 
 [1] overflowed gcell edges of a trial global route outside the flow, 109 of
 them on Metal5. [2] with the unit RTL of that hour and LANES = 3 set in a
-copy. [3] after timing-driven placement, which adds repair buffers.
+copy. [3] after timing-driven placement, which adds repair buffers. [4] RTL
+of that commit with the stage scripts before they were committed. [5] after
+the clock trees and repair, without fill; synthesis gives 47,674. [6] edges
+one track over the reduced capacity, with free physical tracks; detailed
+routing clean. Routed runs give the worst setup and hold over the slow,
+typical and fast corners of sign-off.
 
 2. Other checks
 ===============
@@ -28,6 +35,8 @@ copy. [3] after timing-driven placement, which adds repair buffers.
 - The floorplan target check was run once on a copy of the r01 placement
   with one Thevenin bank turned to R0 and ``pt_out[0]`` moved to the west
   edge. It failed on both, as ``r04_floorplan_check_bad_input.rst`` shows.
-- Mutants at commit 3f4cdeb: the bench caught enough mutants for both bars,
-  with five survivors that are being answered with better tests
-  (``r05_mutants.rst``).
+- Mutants: the bench caught enough mutants for both bars from commit
+  3f4cdeb on; better tests answered the survivors, and two that no port
+  shows remain (``r05_mutants.rst``).
+- The scan flush, the reset simulation and the skew report, each seen to
+  fail on a broken input (``r08_own_checks.rst``).
