@@ -44,15 +44,15 @@ $(FINAL_ODB) $(FINAL_DEF) &: $(ROUTED_ODB) flow/finish.tcl
 	laypnr -exit flow/finish.tcl > $(FLOW_DIR)/finish.log 2>&1 || (tail -20 $(FLOW_DIR)/finish.log; exit 1)
 	cat $(FLOW_DIR)/reports/final_summary.rpt
 
-# Equivalence of the synthesized netlist with the RTL
+# Equivalence of the placed netlist, scan flops swapped in, with the RTL
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real folder behind build/, with its inputs one level down.
-$(EQCHECK_DIR)/equivalent: $(SYNTH_NETLIST)
+$(EQCHECK_DIR)/equivalent: $(SYNTH_NETLIST) $(PLACED_ODB)
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
 	gatesyn ref --top $(TOP) $(foreach l,$(SLOW_LIBS),--lib $(l)) -o $(EQCHECK_DIR)/in/ref.v \
 	  --findings $(EQCHECK_DIR)/in/findings.txt $(RTL_FILES) > $(EQCHECK_DIR)/ref.log 2>&1
-	cp $(SYNTH_NETLIST) $(EQCHECK_DIR)/in/net.v
+	cp $(FLOW_DIR)/placed.v $(EQCHECK_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
 	( echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -66,6 +66,7 @@ $(EQCHECK_DIR)/equivalent: $(SYNTH_NETLIST)
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk_core', 'clk_cfg']"; \
 	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 3600"; \
