@@ -4,7 +4,12 @@
 
 TOP     := nlsolver
 BUILD   := build
+
+# Installed kit and platform, where the environment does not name them
+PDK_ROOT   ?= /opt/pdk
+FLOW_HOME  ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
+export PDK_ROOT FLOW_HOME
 THREADS ?= 4
 
 RTL_FILES := rtl/nlsolver_pkg.sv $(filter-out rtl/nlsolver_pkg.sv,$(sort $(wildcard rtl/*.sv)))

@@ -40,3 +40,6 @@ close $summary
 
 write_db  $flow_dir/placed.odb
 write_def $flow_dir/placed.def
+
+# Netlist of the placed design, for the equivalence check of CI
+write_verilog $flow_dir/placed.v
