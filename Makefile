@@ -160,8 +160,10 @@ $(FINAL_GDS): $(FINAL_DEF) flow/stream.py
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 signoff: $(FINAL_DEF) $(FINAL_GDS)
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS)
-	$(MAKE) check-floorplan check-scan check-xprop report-skew views
+	status=0; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) check-floorplan check-scan check-xprop report-skew views || status=1; \
+	exit $$status
 
 # =============================================================================
 # Hand-off views
