@@ -18,6 +18,8 @@ r02  e9670a1 [2]  3      placed      -0.103    -0.163    -          -         - 
 r03  3f4cdeb      3      placed      +0.374    0         -          -         -    826,468 [3]  48,363      r03_placed_three_lanes.rst
 r06  30ba16b [4]  3      routed      +0.607    0         +0.030     -         0    855,207      54,859 [5]  r06_first_full_pass.rst
 r07  332e2fa      3      routed      +0.553    0         +0.032     4 [6]     0    870,302      55,591 [5]  r07_full_pass_fixed.rst
+r09  c2114c4      3      routed      +0.553    0         +0.032     4 [6]     0    870,302      55,591 [5]  r09_clean_checkout.rst
+r10  d79ee9c      3      signed off  +0.553    0         +0.032     4 [6]     0    870,302      55,591 [5]  r10_signoff_pass.rst
 ===  ===========  =====  ==========  ========  ========  =========  ========  ===  ===========  ==========  ==========================
 
 [1] overflowed gcell edges of a trial global route outside the flow, 109 of
