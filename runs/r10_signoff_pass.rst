@@ -17,7 +17,9 @@ and r09.
    XPROP PASS
 
 The skew report of the routed layout is quoted in the following table, in
-ps, at the slow corner, spreads against each group's mean arrival.
+ps, at the slow corner. For the two clocks the columns give the mean, earliest
+and latest arrival at the registers, for the groups the mean and the spread
+from it.
 
 ==================  ========  ==========  ==========
 Clock or group      Mean      Earliest    Latest
