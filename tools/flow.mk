@@ -47,13 +47,13 @@ $(FINAL_ODB) $(FINAL_DEF) &: $(ROUTED_ODB) flow/finish.tcl
 # Equivalence of the placed netlist, scan flops swapped in, with the RTL
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real folder behind build/, with its inputs one level down.
-$(EQCHECK_DIR)/equivalent: $(SYNTH_NETLIST) $(PLACED_ODB)
-	rm -rf $(EQCHECK_DIR)
-	mkdir -p $(EQCHECK_DIR)/in
-	gatesyn ref --top $(TOP) $(foreach l,$(SLOW_LIBS),--lib $(l)) -o $(EQCHECK_DIR)/in/ref.v \
-	  --findings $(EQCHECK_DIR)/in/findings.txt $(RTL_FILES) > $(EQCHECK_DIR)/ref.log 2>&1
-	cp $(FLOW_DIR)/placed.v $(EQCHECK_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
+$(EQUIV_DIR)/equivalent: $(SYNTH_NETLIST) $(PLACED_ODB)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	gatesyn ref --top $(TOP) $(foreach l,$(SLOW_LIBS),--lib $(l)) -o $(EQUIV_DIR)/in/ref.v \
+	  --findings $(EQUIV_DIR)/in/findings.txt $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
+	cp $(FLOW_DIR)/placed.v $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	( echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -70,8 +70,8 @@ $(EQCHECK_DIR)/equivalent: $(SYNTH_NETLIST) $(PLACED_ODB)
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 3600"; \
-	  echo "report_json: report.json" ) > $(EQCHECK_DIR)/job.yaml
-	cd $$(cd $(EQCHECK_DIR) && pwd -P) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	  echo "report_json: report.json" ) > $(EQUIV_DIR)/job.yaml
+	cd $$(cd $(EQUIV_DIR) && pwd -P) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -1 eqcheck.log; exit $$status
 	touch $@
 

@@ -1,5 +1,5 @@
 # =============================================================================
-# sim.mk : testbench runs in Verilator and Poppy
+# sim.mk : testbench runs in the two simulators
 # =============================================================================
 
 RTL_FILES ?= rtl/nlsolver_pkg.sv $(filter-out rtl/nlsolver_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -74,10 +74,10 @@ define bench_runs
 	exit $$failed
 endef
 
-.PHONY: bench bench-poppy
+.PHONY: bench bench-four-state
 
 bench: $(VERILATOR_BIN)
 	$(call bench_runs,$(VERILATOR_DIR),$(VERILATOR_BIN) $$args +period_ns=$(BENCH_PERIOD))
 
-bench-poppy: $(POPPY_DIR)/files.f
+bench-four-state: $(POPPY_DIR)/files.f
 	$(call bench_runs,$(POPPY_DIR),$(POPPY) sim -f $(POPPY_DIR)/files.f $(POPPY_FLAGS) --seed $$seed $$args +period_ns=$(BENCH_PERIOD))
