@@ -65,7 +65,7 @@ ROUTED_ODB    := $(FLOW_DIR)/routed.odb
 FINAL_ODB     := $(FLOW_DIR)/final.odb
 FINAL_DEF     := $(FLOW_DIR)/final.def
 FINAL_GDS     := $(FLOW_DIR)/$(TOP).gds
-EQCHECK_DIR   := $(BUILD)/eqcheck
+EQUIV_DIR     := $(BUILD)/equivalence
 EARLY_DIR     := $(BUILD)/signoff/$(TOP).early
 
 FLOW_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
@@ -73,7 +73,7 @@ FLOW_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
 export TOP THREADS RTL_FILES TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RC_TCL RCX_RULES DONT_USE SYNTH_DONT_USE
 export SDC_FUNC SDC_SHIFT SDC_DIR SYNTH_DIR SYNTH_NETLIST FLOW_DIR
 
-.PHONY: all synth floorplan place stitch cts route finish gds eqcheck early clean cases model-test \
+.PHONY: all synth floorplan place stitch cts route finish gds equivalence early clean cases model-test \
         check-floorplan signoff-ci ci picture picture-final picture-congestion signoff views
 
 all: place
@@ -94,7 +94,7 @@ finish: $(FINAL_DEF)
 
 gds: $(FINAL_GDS)
 
-eqcheck: $(EQCHECK_DIR)/equivalent
+equivalence: $(EQUIV_DIR)/equivalent
 
 # Constraints and taps of the placed design
 early: $(PLACED_DEF) $(SDC_FUNC) $(SDC_SHIFT)
@@ -185,11 +185,10 @@ views: $(VIEW_DIR)/$(TOP).lef
 signoff-ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci
 
-ci: model-test signoff-ci place check-floorplan eqcheck early
-	@echo "ci: 6 passed, 0 failed"
+ci: model-test signoff-ci place check-floorplan equivalence early
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/eqcheck $(EARLY_DIR)
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(EQUIV_DIR) $(EARLY_DIR)
 
 include tools/flow.mk
 include tools/sim.mk

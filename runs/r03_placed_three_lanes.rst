@@ -42,6 +42,6 @@ The floorplan target check passed after two corrections to the check itself
 for three lanes: lane 1's voltage table stands alone in the middle band, and
 the north channel is measured up to the core edge.
 
-Equivalence (``make eqcheck``) proved the synthesized netlist equal to the
+Equivalence (``make equivalence``) proved the synthesized netlist equal to the
 RTL, and ``signoff run --early`` on the placed DEF gave SIGNOFF PARTIAL with
 sdc 21/21, constrained 19/19 and exceptions 3/3.
