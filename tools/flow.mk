@@ -12,9 +12,10 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl Makefile tools/flow.m
 	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
 
 # Floorplan, grid and scan swap
-$(FLOORPLAN_ODB): $(SYNTH_NETLIST) $(FLOW_SCRIPTS) $(SDC_FUNC)
+$(FLOORPLAN_ODB): $(SYNTH_NETLIST) $(FLOW_SCRIPTS) $(SDC_FUNC) $(FROZEN_DEF)
 	mkdir -p $(FLOW_DIR)/reports
-	laypnr -exit flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 || (tail -20 $(FLOW_DIR)/floorplan.log; exit 1)
+	laypnr -exit $(FLOORPLAN_TCL) > $(FLOW_DIR)/floorplan.log 2>&1 || (tail -20 $(FLOW_DIR)/floorplan.log; exit 1)
+	grep -E "^(Frozen|Floorplan):" $(FLOW_DIR)/floorplan.log
 
 # Global placement
 # A constraint that matches nothing only warns in the tool, so its messages
@@ -30,7 +31,7 @@ $(STITCHED_ODB): $(PLACED_ODB) flow/stitch.tcl
 	grep -E "^Chain" $(FLOW_DIR)/stitch.log
 
 # Clock trees, timing repair at both corners and detailed placement
-$(CTS_ODB): $(STITCHED_ODB) flow/cts.tcl $(SDC_SHIFT)
+$(CTS_ODB): $(STITCHED_ODB) flow/cts.tcl flow/port_clock.tcl $(SDC_SHIFT)
 	laypnr -exit flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || (tail -20 $(FLOW_DIR)/cts.log; exit 1)
 	cat $(FLOW_DIR)/reports/cts_summary.rpt
 
