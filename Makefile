@@ -12,7 +12,12 @@ PYTHON_EXE ?= python3
 export PDK_ROOT FLOW_HOME
 THREADS ?= 4
 
-RTL_FILES := rtl/nlsolver_pkg.sv $(filter-out rtl/nlsolver_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# Sources: the frozen revision A here, or revision B's patched copy
+RTL_DIR   ?= rtl
+TB_DIR    ?= tb
+RTL_FILES := $(RTL_DIR)/nlsolver_pkg.sv $(filter-out $(RTL_DIR)/nlsolver_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+TB_FILES  := $(TB_DIR)/nlsolver_tb.sv
+TB_RUNS   := $(TB_DIR)/runs.txt
 
 # =============================================================================
 # Kit views
@@ -67,14 +72,21 @@ FINAL_DEF     := $(FLOW_DIR)/final.def
 FINAL_GDS     := $(FLOW_DIR)/$(TOP).gds
 EQUIV_DIR     := $(BUILD)/equivalence
 EARLY_DIR     := $(BUILD)/signoff/$(TOP).early
+BENCH_DIR     := $(BUILD)/tb
 
-FLOW_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
+# Revision A computes its outline and pins; revision B takes them from
+# revision A's final layout
+FLOORPLAN_TCL ?= flow/floorplan.tcl
+FROZEN_DEF    ?=
+FLOW_SCRIPTS  := flow/setup.tcl $(FLOORPLAN_TCL) flow/macros.tcl flow/regions.tcl flow/pdn.tcl flow/scan.tcl
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
 export TOP THREADS RTL_FILES TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RC_TCL RCX_RULES DONT_USE SYNTH_DONT_USE
-export SDC_FUNC SDC_SHIFT SDC_DIR SYNTH_DIR SYNTH_NETLIST FLOW_DIR
+export SDC_FUNC SDC_SHIFT SDC_DIR SYNTH_DIR SYNTH_NETLIST FLOW_DIR FLOORPLAN_TCL FROZEN_DEF
 
 .PHONY: all synth floorplan place stitch cts route finish gds equivalence early clean cases model-test \
-        check-floorplan signoff-ci ci picture picture-final picture-congestion signoff views
+        check-floorplan signoff-ci ci picture picture-final picture-congestion picture-units signoff signoff-one views \
+        revb-sources revb-model-test
 
 all: place
 
@@ -98,7 +110,7 @@ equivalence: $(EQUIV_DIR)/equivalent
 
 # Constraints and taps of the placed design
 early: $(PLACED_DEF) $(SDC_FUNC) $(SDC_SHIFT)
-	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(EARLY_DIR)
 
 # =============================================================================
 # Reference model and vectors
@@ -117,6 +129,7 @@ model-test:
 # Placed design against the floorplan and scan targets
 CHECK_UTIL_MIN ?= 49
 CHECK_UTIL_MAX ?= 55
+REVB_UTIL_MAX  ?= 58
 check-floorplan: $(PLACED_DEF)
 	CHECK_DEF=$(PLACED_DEF) CHECK_FLOW="$(FLOW_SCRIPTS) flow/place.tcl" \
 	CHECK_UTIL_MIN=$(CHECK_UTIL_MIN) CHECK_UTIL_MAX=$(CHECK_UTIL_MAX) \
@@ -134,6 +147,11 @@ picture: $(PLACED_DEF)
 picture-final: $(FINAL_DEF)
 	PICTURE_WIDTH=$(PICTURE_WIDTH) LAYER_PROPS=$(LAYER_PROPS) \
 	$(PYTHON_EXE) flow/picture.py $(FINAL_DEF) $(FLOW_DIR)/final.png
+
+# Cells of each unit in a colour of their own, on the legal placement after
+# the clock tree
+picture-units: $(CTS_ODB)
+	PICTURE_WIDTH=1200 $(PYTHON_EXE) flow/unit_picture.py $(FLOW_DIR)/cts.def $(FLOW_DIR)/units.png
 
 # Global-route congestion marked on the placed layout
 picture-congestion: $(ROUTED_ODB)
@@ -159,10 +177,17 @@ $(FINAL_GDS): $(FINAL_DEF) flow/stream.py
 # the main figures.
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
-signoff: $(FINAL_DEF) $(FINAL_GDS)
+signoff:
 	status=0; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) check-floorplan check-scan check-xprop report-skew views || status=1; \
+	$(MAKE) signoff-one || status=1; \
+	$(MAKE) revb-signoff-one || status=1; \
+	exit $$status
+
+# One revision: whole sign-off of its configuration, own checks and views
+signoff-one: $(FINAL_DEF) $(FINAL_GDS)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) check-floorplan check-scan check-xprop check-skew views || status=1; \
 	exit $$status
 
 # =============================================================================
@@ -183,12 +208,43 @@ views: $(VIEW_DIR)/$(TOP).lef
 # =============================================================================
 
 signoff-ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci
 
-ci: model-test signoff-ci place check-floorplan equivalence early
+ci: model-test signoff-ci place check-floorplan equivalence early revb-model-test revb-signoff-ci
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(EQUIV_DIR) $(EARLY_DIR)
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(EQUIV_DIR) $(EARLY_DIR) $(REVB)
+
+# =============================================================================
+# Revision B
+# =============================================================================
+
+# Revision B is revision A with the patches of eco/ applied to a copy of its
+# RTL, testbench, model and cases. Any target of this file runs on it as
+# revb-TARGET, in build/revb, inside revision A's outline and pins.
+REVB        := $(BUILD)/revb
+REVB_SRC    := $(REVB)/src
+ECO_PATCHES := eco/limiter_model.patch eco/limiter_rtl.patch eco/limiter_tb.patch
+FROZEN_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.txt tb/models/*.v model/*.py tests/cases/*))
+
+revb-sources: $(REVB_SRC)/patched
+
+$(REVB_SRC)/patched: $(ECO_PATCHES) $(FROZEN_SOURCES)
+	rm -rf $(REVB_SRC)
+	mkdir -p $(REVB_SRC)
+	cp -r rtl tb model tests $(REVB_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(REVB_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+	done
+	touch $@
+
+revb-model-test: $(REVB_SRC)/patched
+	cd $(REVB_SRC) && python3 -m pytest -q model/test_model.py
+
+revb-%: $(REVB_SRC)/patched
+	$(MAKE) $* BUILD=$(REVB) RTL_DIR=$(REVB_SRC)/rtl TB_DIR=$(REVB_SRC)/tb \
+	  FLOORPLAN_TCL=eco/floorplan.tcl FROZEN_DEF=$(FINAL_DEF) SIGNOFF_CONFIG=signoff/$(TOP)_revb.toml \
+	  CHECK_UTIL_MAX=$(REVB_UTIL_MAX)
 
 include tools/flow.mk
 include tools/sim.mk

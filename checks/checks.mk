@@ -4,7 +4,7 @@
 
 CHECK_DIR = $(BUILD)/checks
 
-.PHONY: check-scan check-xprop report-skew
+.PHONY: check-scan check-xprop check-skew
 
 # =============================================================================
 # Scan flush
@@ -48,8 +48,9 @@ check-xprop:
 # Routed layout if it is the newest, else the clock tree's
 SKEW_LAYOUTS ?= $(FLOW_DIR)/routed.def $(FLOW_DIR)/cts.def
 SKEW_DIR     = $(CHECK_DIR)/skew
+SKEW_LIMIT_NS ?= 0.25
 
-report-skew:
+check-skew:
 	@mkdir -p $(SKEW_DIR)
 	@layout=$$(ls -t $(SKEW_LAYOUTS) 2>/dev/null | head -1); \
 	  if [ -z "$$layout" ]; then echo "FAIL no clock tree or routed layout in $(FLOW_DIR)"; exit 1; fi; \
@@ -57,10 +58,10 @@ report-skew:
 	  failed=0; \
 	  for corner in slow fast; do \
 	    if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
-	    SKEW_DEF=$$layout SKEW_STAGE=$$stage SKEW_CORNER=$$corner SKEW_LIBS="$$libs" SKEW_DIR=$(SKEW_DIR) \
+	    SKEW_DEF=$$layout SKEW_LIMIT_NS=$(SKEW_LIMIT_NS) SKEW_STAGE=$$stage SKEW_CORNER=$$corner SKEW_LIBS="$$libs" SKEW_DIR=$(SKEW_DIR) \
 	    openroad -exit -no_init checks/port_skew.tcl > $(SKEW_DIR)/$$corner.log 2>&1 || failed=1; \
 	    sed -n '/^Input:/,$$p' $(SKEW_DIR)/$$corner.log; \
-	    grep -q "^SKEW REPORT DONE" $(SKEW_DIR)/$$corner.log || failed=1; \
+	    grep -q "^SKEW CHECK PASS" $(SKEW_DIR)/$$corner.log || failed=1; \
 	    echo; \
 	  done; \
 	  exit $$failed

@@ -1,10 +1,10 @@
 # =============================================================================
-# port_skew.tcl : report of clock insertion, skew and port-register spread
+# port_skew.tcl : clock insertion, skew and port-register spread
 # =============================================================================
 
 # Usage: openroad -exit -no_init checks/port_skew.tcl
 # Environment: TECH_LEF, CELL_LEF, MACRO_LEFS, SKEW_LIBS, SKEW_CORNER, SKEW_DEF,
-# SKEW_STAGE (routed or cts), SDC_FUNC, RC_TCL, RCX_RULES, SKEW_DIR
+# SKEW_STAGE (routed or cts), SKEW_LIMIT_NS, SDC_FUNC, RC_TCL, RCX_RULES, SKEW_DIR
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
@@ -59,6 +59,7 @@ proc mean {values} {
 # Insertion delay and skew per clock
 # =============================================================================
 set failures 0
+set clock_means [dict create]
 puts ""
 puts [format "%-9s %7s %9s %9s %9s %9s" clock sinks "min ps" "mean ps" "max ps" "skew ps"]
 foreach clock {clk_core clk_cfg} {
@@ -71,13 +72,19 @@ foreach clock {clk_core clk_cfg} {
   set values [lsort -real [arrivals $pins]]
   set low  [lindex $values 0]
   set high [lindex $values end]
+  dict set clock_means $clock [mean $values]
   puts [format "%-9s %7d %9.0f %9.0f %9.0f %9.0f" $clock [llength $values] $low [mean $values] $high \
     [expr {$high - $low}]]
 }
 
 # =============================================================================
-# Port registers against their mean
+# Port registers against their clock's means
 # =============================================================================
+
+# Every port register must lie within SKEW_LIMIT_NS of the mean arrival at
+# its clock's port registers, and of the mean at all its clock's registers,
+# from which sign-off counts the port budgets
+set limit [expr {1000.0 * $::env(SKEW_LIMIT_NS)}]
 set groups {
   "link in"               clk_core  in  {lin_valid lin_first lin_topo[*] lin_data[*] lout_ready}
   "link out"              clk_core  out {lin_ready lout_valid lout_first lout_nconv[*] lout_data[*]}
@@ -87,8 +94,8 @@ set groups {
   "register port out"     clk_cfg   out {cfg_ack cfg_rdata[*]}
 }
 
-puts ""
-puts [format "%-18s %-9s %9s %9s %9s %9s" group clock registers "mean ps" "early ps" "late ps"]
+set port_pins [dict create]
+set group_values [dict create]
 foreach {group clock direction ports} $groups {
   if {$direction eq "in"} {
     set cells [get_fanout -from [get_ports $ports] -endpoints_only -only_cells]
@@ -97,21 +104,53 @@ foreach {group clock direction ports} $groups {
   }
   set pins [get_pins -quiet -of_objects $cells -filter "is_register_clock == 1"]
   if {[llength $pins] == 0} {
-    puts [format "%-18s %-9s %9d  no registers found" $group $clock 0]
+    puts [format "%-18s no registers found" $group]
     incr failures
     continue
   }
+  dict set group_values $group [arrivals $pins]
+  foreach pin $pins value [arrivals $pins] {
+    dict set port_pins $clock [get_full_name $pin] $value
+  }
+}
 
-  set values  [arrivals $pins]
-  set average [mean $values]
-  set early   [expr {[tcl::mathfunc::min {*}$values] - $average}]
-  set late    [expr {[tcl::mathfunc::max {*}$values] - $average}]
-  puts [format "%-18s %-9s %9d %9.0f %+9.0f %+9.0f" $group $clock [llength $pins] $average $early $late]
+puts ""
+puts "Offsets of each group's earliest and latest register from the mean of the"
+puts "clock's port registers (port) and of all its registers (clock), in ps."
+puts [format "%-18s %-9s %9s %9s %9s %11s %11s" group clock registers "mean ps" "spread ps" "port" "clock"]
+foreach {group clock direction ports} $groups {
+  if {![dict exists $group_values $group] || ![dict exists $clock_means $clock]} {
+    continue
+  }
+  set values [dict get $group_values $group]
+  set port_mean  [mean [dict values [dict get $port_pins $clock]]]
+  set clock_mean [dict get $clock_means $clock]
+  set low  [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set mark ""
+  foreach reference [list $port_mean $clock_mean] {
+    if {$reference - $low > $limit || $high - $reference > $limit} {
+      set mark "  over"
+    }
+  }
+  if {$mark ne ""} {
+    incr failures
+  }
+  puts [format "%-18s %-9s %9d %9.0f %9.0f %+5.0f/%+5.0f %+5.0f/%+5.0f%s" $group $clock [llength $values] \
+    [mean $values] [expr {$high - $low}] [expr {$low - $port_mean}] [expr {$high - $port_mean}] \
+    [expr {$low - $clock_mean}] [expr {$high - $clock_mean}] $mark]
+}
+
+puts ""
+foreach clock [dict keys $port_pins] {
+  set values [dict values [dict get $port_pins $clock]]
+  puts [format "%-9s port registers %4d, port mean %6.0f ps, clock mean %6.0f ps, limit +-%.0f ps" $clock \
+    [llength $values] [mean $values] [dict get $clock_means $clock] $limit]
 }
 
 puts ""
 if {$failures > 0} {
-  puts "SKEW REPORT INCOMPLETE ($failures)"
+  puts "SKEW CHECK FAIL ($failures)"
   exit 1
 }
-puts "SKEW REPORT DONE"
+puts "SKEW CHECK PASS"

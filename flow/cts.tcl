@@ -40,6 +40,8 @@ read_sdc -mode func  $::env(SDC_FUNC)
 read_sdc -mode shift $::env(SDC_SHIFT)
 set_mode func
 
+source flow/port_clock.tcl
+
 # SRAM address, data and mask inputs keep 0.1 ns more hold in hand than the
 # registers. Their hold times reach 1.08 ns at the slow corner, and they are
 # the ends where the flow's wire estimates and extraction differ most.

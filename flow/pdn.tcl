@@ -20,18 +20,14 @@ add_pdn_stripe -grid rails -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid rails -layer TopMetal1 -width 3.00 -pitch 75.6 -offset 20.0 -extend_to_boundary
 add_pdn_connect -grid rails -layers {Metal1 TopMetal1}
 
-# Metal5 stripes
-# They run along the rails, which cannot reach them, so they form a grid of
-# their own on the same TopMetal1 stripes. Each lies over a rail of its own
-# net, five row pairs apart, for about 10% of the layer.
-define_pdn_grid -name straps -voltage_domains CORE
-add_pdn_stripe -grid straps -layer Metal5    -width 1.80 -pitch 37.8 -offset 6.66
-add_pdn_stripe -grid straps -layer TopMetal1 -width 3.00 -pitch 75.6 -offset 20.0 -extend_to_boundary
-add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
-
 # SRAM supply pins
-# The Metal5 stripes cross every Metal4 supply pin of the macros
+# Metal5 stripes over each SRAM cross its Metal4 supply pins and reach the
+# TopMetal1 stripes. They stay over the macros: the rails join TopMetal1
+# directly, so stripes over the cells would only take Metal5 tracks from the
+# signal routes.
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -voltage_domains CORE
+add_pdn_stripe -grid sram -layer Metal5 -width 1.80 -pitch 37.8 -offset 6.66
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen

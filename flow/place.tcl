@@ -15,7 +15,10 @@ if {[file size $reports/place_setup.rpt] > 0} {
 }
 
 # Placement
-global_placement -timing_driven -density 0.65
+# A target density of 0.60 leaves room for the tree and repair buffers
+# everywhere, and the channels around the Thevenin banks route without
+# overflow
+global_placement -timing_driven -density 0.60
 
 # Timing at the slow corner, wires estimated from the placement
 estimate_parasitics -placement
