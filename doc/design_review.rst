@@ -10,6 +10,13 @@ finding below was shown with a concrete case. A second review of the plan
 added findings S1 to S5. The fix is now part of the specification, and the
 last column names the bench run or flow run that covers it.
 
+Revision B's step limiter changes the lane's update, so its specification
+was reviewed in the same way against the requirements, the specification
+and the interface description. Section 3 lists its findings F1 to F7, and
+O1 to O5 on the revision A text that the cases ran through. The failing
+cases of F1 to F4, F7 and O1 were run on the reference model, and the
+figures in the table are its figures.
+
 2. Findings
 ===========
 
@@ -31,14 +38,16 @@ R3    A one-element group has zero or random      wrong         Element mask EMA
       data for its other elements, so a phantom   function      pivot 1.0, residual 0, current 0, and is
       pivot stops the group every step.                         left out of search and convergence. An
                                                                 empty lane reports converged.
-R4    Revision B's limiter clipped a falling      wrong         An upward clip lands on I_(k+1), a          revision B runs (not built
-      current to I_k, found segment k again, and  function      downward clip on I_k minus one LSB; no      yet)
-      stuck there; at the table ends it pinned    (rev. B)      clip past the first or last segment; a
+R4    Revision B's limiter clipped a falling      wrong         An upward clip lands on I_(k+1), a          revision B bench, limiter
+      current to I_k, found segment k again, and  function      downward clip on I_k minus one LSB; no      run; model tests of the
+      stuck there; at the table ends it pinned    (rev. B)      clip past the first or last segment; a      limiter
       currents.                                                 clipped iteration never counts as
                                                                 converged.
 R5    Search 23 + Jacobian 1 + reciprocals 41 +   margin on a   The first probe (entry 32) is issued        goal bench_max_iter_cycles;
-      update 8 gives 73 cycles, leaving 7 for     locked goal   during the previous update, and p1 starts   FIGURE iter_cycles
-      the revision B clip.                                      when element 1's search ends.
+      update 8 gives 73 cycles, leaving 7 for     locked goal   during the previous update, and p1 starts   FIGURE iter_cycles;
+      the revision B clip.                                      when element 1's search ends. The clip      revision B bench, limiter
+                                                                adds no cycle, so ITERCYC is 69 with a      run
+                                                                margin of 11 cycles.
 R6    51% and 55% cannot both hold on a cells     blocks a      Utilization is standard-cell area over      floorplan check in CI
       plus macros basis in one outline.           target        core area minus macro area, measured by
                                                                 the project's own script.
@@ -69,7 +78,89 @@ S5    A swap written together with ENABLE = 0     wrong         Every swap reque
                                                                 step.
 ====  ==========================================  ============  ==========================================  ============================
 
-3. Settled in the specification
+3. Step limiter of revision B
+=============================
+
+The findings on the step limiter, their severity, the fix and the covering
+test are listed in the following table. Test names are those of the
+reference model's tests, and the revision B bench run with the limiter
+cases is not written yet.
+
+====  ========================================  ==============  ========================================  ==================================================
+Id    Failing case                              Severity        Fix                                       Covered by
+====  ========================================  ==============  ========================================  ==================================================
+F1    CLAMP 1.0 pu, Z11 1.0 pu, a unit line     high, wrong     An element counts as clipped only when    test_review_clip_cancelled_by_the_clamp;
+      with a breakpoint 5 LSB above C,          flag, rev. B    clamp(u_e) differs from clamp(s_e). A     test_clamp_cancels_a_clip_beyond_it; case
+      solution 10 LSB above C. Every later                      bound at or beyond the clamp never        limiter_clips; revision B bench, limiter run
+      iteration steps from C by +8 LSB, and                     clips.
+      the clamp cancels the clip to C + 5, yet
+      it counted: ITERS 3, CLIPS 3 and
+      lout_nconv on every step, where revision
+      A converges in one iteration.
+F2    I = {0, 0.5, 0.6} pu, R = {1, -1, 1} pu,  high, wrong     A lane whose last step ended on a pivot   test_review_limiter_off_after_pivot_failure;
+      Z11 1.0 pu, v_oc 2.0 pu. From zero        result, rev. B  failure (its STATUS.PIVFAIL bit) runs     test_review_reset_clears_pivot_failure_state;
+      current the limiter stops every step on                   its next step without the limiter, and a  test_review_pivot_failure_recurs_on_alternation;
+      0.5 pu, the start of the segment whose                    core reset clears the state. The failing  case limiter_nconv; revision B bench, limiter run
+      pivot fails, so 0x080000 is injected                      step itself still injects 0x080000. A
+      with PIVFAIL on every step. Revision A                    solution that moves back across the
+      solves 0x119998 in the first step.                        segment fails again, so with v_oc
+                                                                alternating between 2.0 and 0.6 pu every
+                                                                step at 2.0 pu fails. This is listed for
+                                                                the customer's validation.
+F3    Unit slopes on both sides of a            medium, wrong   The limiter acts on an element only when  test_review_step_within_tolerance_not_clipped;
+      breakpoint, solution alternating 8 LSB    flag, rev. B    the magnitude of its step exceeds TOL,    cases limiter_clips and limiter_nconv; revision B
+      above and below it, ITERLIM 1. Steps of                   the compare of the convergence test. A    bench, limiter run
+      16 LSB were clipped, so every step was                    clipped iteration therefore never
+      flagged and CLIPS read 1, where revision                  converges without a separate rule.
+      A converges on every step.
+F4    14-segment arrester, Z11 0.05 pu, surge   medium, open    Not changed, since clipping at the        test_review_arrester_figures; the customer's
+      from zero current to v_oc 1.45 pu:        point           adjacent breakpoint is what the           validation
+      revision A injects 1.0 then 2.8 pu,                       requirements ask for. Section 12.5 gives
+      revision B 0.02, 0.20 and 1.50 pu                         the cost and the figures of the
+      flagged, then 2.8 pu. The limiter delays                  reference model as a point for the
+      large moves by ceil(segments / ITERLIM)                   customer's validation. Clipping only on
+      steps.                                                    a reversed step was tried on a few cases
+                                                                only and is not adopted.
+F5    LIMITER cleared during a step that took   medium, wrong   The equivalence holds for a block whose   test_limiter_clear_reproduces_revision_a_cases;
+      it set: CTRL reads 0 while the step       document        LIMITER has been clear since the last     test_limiter_is_taken_at_beat_zero; revision B
+      still clips and ITERS shows CLIPS after                   core reset, at every functional port and  bench, limiter run
+      it. In scan shift the longer chains                       register except ID. The CTRL read during
+      change scan_out. The claim that LIMITER                   a step, CLIPS and scan shift are stated
+      clear gives revision A was false for a                    as exceptions.
+      testbench that reads the CTRL bit.
+F6    The status section said a clip shows      low, wrong      Section 12.3 lists every result that a    revision B bench, limiter run
+      only in the flag, NCONV and NCSTEPS,      document        step with the limiter can change:
+      while F1 to F4 change ITERS, PIVFAIL and                  lout_data and held currents, the flags,
+      lout_data as well.                                        ITERS, CLIPS and PIVFAIL.
+F7    A current moves at most one segment an    low, wrong      The claim is limited to strictly rising   test_review_one_segment_needs_rising_table
+      iteration is false for I = {0, 0x080000,  document        breakpoints and currents within the
+      0x040000, 0x0C0000} (clip from segment 2                  clamp, and the three exceptions are
+      to 0x03FFFF lands in segment 0), for a                    stated.
+      duplicate breakpoint, and for CLAMP
+      lowered below a held current.
+O1    Two elements, R 0x000CCD, Z11 0x017333,   high, wrong     Not changed, because revision A is        test_review_coupled_group_alternates
+      Z22 0x01BAE1, Z12 0x00C28F, v (0x14AC08,  flag, rev. A    frozen and revision B with LIMITER clear
+      0x1476C9). The residual has 16 fraction                   must match it. Section 4.8 states the
+      bits, so the currents alternate with                      effect and that a TOL of 64 LSB covers
+      steps of 17 and 11 LSB and the group is                   the smallest eigenvalue of A down to
+      never converged at the reset TOL of 16                    about 0.25 pu.
+      LSB, with either LIMITER value.
+O2    ITERS did not say whether an iteration    medium, open    It counts, as the revision A model and    test_pivot_failure_keeps_currents_and_clears_held;
+      stopped by a pivot failure counts, so     in document     RTL do. Section 4.8 states it.            bench run limits
+      the F2 case read 1 or 2.
+O3    ITERCYC includes the first iteration's    medium, open    Section 10.4 states the wait and that an  bench run stalls; 255 not reached by any run
+      wait for the link, so a slow sender       in document     iteration stopped by a pivot failure is
+      takes it past 80, and the 8-bit field                     not counted. The register saturates at
+      past 255 was not specified.                               255, as the RTL counts.
+O4    The lane 3 fields of ITERS, iterations    low, open in    Both read 0, as the RTL pads the unbuilt  every bench run that reads ITERS; revision B
+      and CLIPS, were not specified for a       document        slot.                                     bench, limiter run
+      build of three lanes.
+O5    The step of 201 cycles with the last      low, wrong      Section 3.1 shows the sum, 218 cycles     bench run workload (step length)
+      iteration at 80 cycles gives 218 and 54   figure          with 54 to spare.
+      cycles to spare, not 53.
+====  ========================================  ==============  ========================================  ==================================================
+
+4. Settled in the specification
 ===============================
 
 The plan left some behaviour open. The specification settles it as follows.

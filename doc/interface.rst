@@ -107,12 +107,14 @@ The control and status registers are listed in the following table.
 Address  Name        Type  Reset       Fields
 =======  ==========  ====  ==========  =============================================
 0x0000   ID          RO    see fields  [31:16] 0x4E4C, [15:8] revision (0x0A for
-                                       revision A), [7:0] LANES
+                                       revision A, 0x0B for revision B),
+                                       [7:0] LANES
 0x0004   RSTAT       RO    0           [0] CORE_RESET: 1 while the clk_core domain
                                        is in reset, as seen through a synchronizer
 0x0010   CTRL        RW    0x00000030  [0] ENABLE, [1] SWAP (write 1 requests a
-                                       swap, reads 0), [5:4] ITERLIM, [8] LIMITER
-                                       (revision B, reads 0 in revision A)
+                                       swap, reads 0), [5:4] ITERLIM, [8] LIMITER,
+                                       1 enables the step limiter (revision B,
+                                       reads 0 and ignores writes in revision A)
 0x0014   TOL         RW    0x000010    [23:0] tolerance, Q3.20, unsigned
 0x0018   CLAMP       RW    0x7FFFFF    [22:0] current clamp C, Q3.20
 0x001C   PIVMIN      RW    0x000040    [23:0] pivot minimum, Q7.16, unsigned
@@ -123,9 +125,13 @@ Address  Name        Type  Reset       Fields
 0x0028   NCSTEPS     RO    0           [31:0] steps with any NCONV bit, wraps
 0x002C   FRAMERR     RO    0           [15:0] framing errors, saturates
 0x0030   ITERCYC     RO    0           [7:0] longest iteration of any lane in the
-                                       last step, in clk_core cycles
+                                       last step, in clk_core cycles, saturates
+                                       at 255
 0x0034   ITERS       RO    0           [4l+3:4l] iterations run by lane l in the
-                                       last step
+                                       last step, [4l+19:4l+16] CLIPS, clipped
+                                       iterations of lane l in the last step
+                                       (revision B, 0 in revision A); both
+                                       fields of lane 3 read 0 when LANES = 3
 0x0038   EMASK       RW    0           [3l+2:3l] elements present in lane l,
                                        bit 0 = element 1
 0x0040   SEGCNT0     RW    0x00404040  [6:0] n_1, [14:8] n_2, [22:16] n_3 of lane 0
@@ -136,8 +142,11 @@ Address  Name        Type  Reset       Fields
 
 ITERLIM and LIMITER are taken by the solver at beat 0 of each step. TOL,
 CLAMP, PIVMIN, EMASK and SEGCNTn are settings: a write to them waits until no
-step is running. An iteration is counted in ITERCYC from the first cycle of
-its segment search to the cycle in which its currents are registered.
+step is running. Section 4.8 of the specification says which iterations
+ITERS counts, and section 10.4 how ITERCYC counts them.
+
+Section 12 of the specification defines the limiter and CLIPS, and the
+condition under which revision B behaves exactly as revision A.
 
 5.2 Tables
 ----------
@@ -206,11 +215,13 @@ resource is given in the following table.
    * - table or settings access becoming pending in the cycle in which beat 0 is accepted
      - the beat is accepted and starts the step; the access waits for its end
    * - CTRL write that lands at the edge that accepts beat 0
-     - the step uses the ITERLIM held before that edge; a swap in that write takes effect first, and the step fetches from the new active bank
+     - the step uses the ITERLIM and LIMITER held before that edge; a swap in that write takes effect first, and the step fetches from the new active bank
    * - element mask (EMASK) write during a step
      - waits for the end of the step, as every setting does
    * - CTRL write of ITERLIM during a step
      - used from the next step's beat 0
+   * - CTRL write of LIMITER during a step (revision B)
+     - CTRL reads the new value at once. The running step keeps the value taken at its beat 0, and the next step's beat 0 takes the new one
    * - clk_cfg reset while cfg_back performs an access
      - the access completes without an acknowledge; the next request is new
    * - clk_core reset during a host access

@@ -121,9 +121,11 @@ iteration 3 ends           about 195
 last output beat accepted  201        measured, lout_ready high throughout
 =========================  =========  =====================================
 
-The step therefore takes 201 cycles against the 272 of a time step, and the
-last iteration could take up to 80 cycles with 53 to spare. The testbench
-measures both figures (section 10.4 defines the iteration count).
+The step therefore takes 201 cycles against the 272 of a time step. If the
+last iteration ran to the 80-cycle bound instead of its 63 scheduled cycles,
+the last output beat would be accepted at cycle 201 - 63 + 80 = 218, which
+leaves 54 cycles. The testbench measures the step and the iteration length
+(section 10.4 defines the iteration count).
 
 3.2 When lin_ready is high
 --------------------------
@@ -153,7 +155,8 @@ Each lane holds the final currents of its group as the first guess of the
 next step. A masked element's held current is 0. After a pivot failure the
 group's injected currents are the last good ones, but its held currents for
 the next step are 0, so that a new step can leave a segment in which the
-pivot fails for every v_oc. A ``clk_core`` reset clears the held currents.
+pivot fails for every v_oc. In revision B that step also runs without the
+step limiter (section 12.1). A ``clk_core`` reset clears the held currents.
 
 4. Solver arithmetic
 ====================
@@ -289,7 +292,9 @@ The step x is in Q3.20. For e in U the update is
    i_e = min(max(i_e + x_e, -C), +C)        C = CLAMP[22:0]
    delta = max over e in U of |x_e|         (|-2^23| = 2^23)
 
-i_e + x_e is formed in 25 bits, so the clamp sees the true sum.
+i_e + x_e is formed in 25 bits, so the clamp sees the true sum. In
+revision B the step limiter of section 12 acts on this sum ahead of the
+clamp.
 
 4.8 Iteration control
 ---------------------
@@ -307,9 +312,25 @@ following.
 - A pivot failure stops the iteration at once. The currents keep their values
   from the start of that iteration, the group is flagged not converged, and
   STATUS.PIVFAIL is set for the group (section 3.4 gives the held currents).
+  The stopped iteration counts in ITERS, so a failure in the second
+  iteration reads 2.
 
 The flag of group g is ``lout_nconv[g]`` on output beat 0. A lane slot that
 is not built (LANES = 3) is reported converged with currents 0.
+
+The residual r carries 16 fraction bits, so near the solution the step x
+moves in quanta of about 2^-16 / lambda_min pu, where lambda_min is the
+smallest eigenvalue of A in pu. A coupled group with lambda_min below about
+1 pu can therefore settle in a cycle of two points whose step is just over
+the reset TOL of 16 LSB, and it is flagged not converged on every step. The
+following group shows it: n = 1 with I_0 = 0, V_0 = 0 and R_0 = 0x000CCD for
+elements 1 and 2, Z11 = 0x017333, Z22 = 0x01BAE1, Z12 = 0x00C28F and
+v = (0x14AC08, 0x1476C9), which gives lambda_min = 0.87 pu. From the second
+iteration the currents alternate between (665375, 469353) and (665358,
+469364), with steps of (-17, +11) and (+17, -11) LSB in turn. With TOL at
+64 LSB (2^-14 pu), which by the estimate above covers lambda_min down to
+about 0.25 pu, the group converges in every step. The arithmetic is that of
+revision A and is not changed.
 
 5. Register port and crossings
 ==============================
@@ -594,10 +615,14 @@ with the held currents. It waits in cycle 16 until the lane has received all
 three open-circuit voltages and its three Thevenin words, and the wait is
 counted in ITERCYC. With both partners ready and the Thevenin words
 delivered within 21 cycles after the cycle in which the step starts, the
-first iteration does not wait.
+first iteration does not wait. A slow sender can therefore make ITERCYC
+exceed 80.
 
-A lane with no element present, or a step with an iteration limit of 0, is
-done one cycle after the step starts.
+ITERCYC takes only iterations whose currents are registered. An iteration
+stopped by a pivot failure is not counted, so ITERCYC reads 0 after a step
+in which every lane was idle or failed in its first iteration. A lane with
+no element present, or a step with an iteration limit of 0, is done one
+cycle after the step starts and counts no iteration.
 
 11. Floorplan and sizes
 =======================
@@ -695,3 +720,240 @@ pass-through input gets 4.04 ns, its output 3.64 ns, and the register port
 SRAM address, data and mask inputs need up to 1.08 ns of hold at the slow
 corner and 0.42 ns at the fast one. The registers in front of them are on
 the same clock, so the flow adds delay cells on these inputs at hold repair.
+
+12. Step limiter (revision B)
+=============================
+
+Revision B adds a segment-crossing step limiter to every lane. Newton's
+method on a piecewise-linear curve can jump from one segment past its
+neighbor and back again. A typical case is a surge arrester, whose curve is
+steep inside its knee and flat outside it in both polarities. When the
+open-circuit voltage falls back below the protective level, the update from
+a held current above the knee can land on the outer segment of the opposite
+polarity, and the group can still be unconverged after three iterations.
+The limiter stops an update at the first current of the adjacent segment, so
+that the next iteration evaluates the curve there, with a new segment search.
+The same rule slows large moves, as section 12.5 shows.
+
+CTRL[8] LIMITER enables the limiter and resets to 0. The revision field of ID
+reads 0x0B in revision B. A revision B block whose LIMITER has been clear
+since the last ``clk_core`` reset behaves exactly as revision A at every
+functional port and in every register, except the revision field of ID.
+Scan shift mode is outside this statement, because the scan chains of
+revision B are longer and ``scan_out`` differs at the same shift count.
+
+12.1 Enable
+-----------
+
+LIMITER is taken at beat 0 together with ITERLIM and TOL (section 4.8) and
+holds for the whole step. A CTRL write during a step changes the bit at once,
+as a read of CTRL shows, but the solver uses the new value from the next
+step's beat 0. A step that took LIMITER set can therefore still clip while
+CTRL reads 0. A write that lands at the edge that accepts beat 0 acts on the
+next step (section 5.2). A ``clk_core`` reset clears LIMITER.
+
+A lane whose previous step ended on a pivot failure, as its bit of
+STATUS.PIVFAIL shows, runs the step without the limiter whatever LIMITER
+holds. The step after that uses LIMITER again. A ``clk_core`` reset clears
+STATUS, so every lane of the first step after the reset follows LIMITER.
+Section 12.2 gives the reason.
+
+12.2 Arithmetic
+---------------
+
+The limiter acts in the update of section 4.7, between the sum i_e + x_e and
+the clamp. L is 1 when the lane runs the step with the limiter (section 12.1)
+and 0 otherwise. k_e is the segment that the iteration's own search (section
+4.2) found for the current i_e at its start, m_e = min(n_e, 64), and
+clamp(v) = min(max(v, -C), +C) with C = CLAMP[22:0]. For e in U the update is
+
+.. code-block:: text
+
+   s_e   = i_e + x_e                                  25 bits
+   a_e   = (L = 1) and |x_e| > TOL                    limiter acts on e
+   hi_e  = I_e[k_e + 1]                               exists if k_e + 1 < m_e
+   lo_e  = I_e[k_e] - 1                               exists if k_e > 0, 25 bits
+   u_e   = hi_e   if a_e, hi_e exists and s_e > hi_e
+   u_e   = lo_e   if a_e, lo_e exists and s_e < lo_e
+   u_e   = s_e    otherwise
+   i_e   = clamp(u_e)
+   c_e   = clamp(u_e) != clamp(s_e)                   e is clipped
+   delta = max over e in U of |x_e|
+
+TOL is the value taken at beat 0, and ``|x_e|`` is compared with it exactly as
+in the convergence test of section 4.8. The iteration is clipped when c_e
+holds for any e in U. delta is taken from the step x before the limiter. A
+clipped element has ``|x_e| > TOL``, so a clipped iteration never meets the
+convergence test, which revision B keeps as section 4.8 states it.
+
+The search gives I_e[k_e] <= i_e when k_e > 0, and I_e[k_e + 1] > i_e when
+hi_e exists, for any table. An upward clip therefore needs x_e > 0 and a
+downward clip x_e < 0. The limiter shortens a step but never reverses it.
+
+The rules give the following outcomes.
+
+- A step of at most TOL is never clipped, so a solution within TOL of a
+  breakpoint converges as in revision A, also with ITERLIM = 1. A step of
+  zero is never clipped, so TOL = 0 keeps its meaning.
+- An update that lands exactly on I_(k+1), or exactly on I_k - 1, is not
+  clipped, because the sum does not pass the bound. An update that lands
+  exactly on I_k stays in segment k.
+- An update that would pass two or more breakpoints stops at the adjacent
+  one, I_(k+1) or I_k - 1.
+- A bound at or beyond the clamp never clips. The clamp brings the bound and
+  the sum to the same current, so the clamp alone acts, as in revision A.
+  lo_e is -2^23 - 1 when I_k = -2^23, and that bound never clips either.
+- Segment 0 has no lower bound and the last segment no upper bound, because
+  they extend to the ends of the current range. An element in segment 0 is
+  never clipped downward, one in its last segment never upward, and one with
+  n_e of 0 or 1 never at all.
+- Each element is clipped against its own bounds, and the other elements of
+  the group take their full step in the same iteration. The step is not
+  scaled as a vector, because that needs a division on the update path. The
+  next iteration corrects the coupling.
+- A masked element has no update and is never clipped.
+- The next iteration is the evaluation at the clipped point. It counts in
+  ITERS and against ITERLIM like any other. A clip in the last iteration that
+  ITERLIM allows leaves the group flagged not converged, and its clipped
+  currents are injected and held. ITERLIM = 0 runs no iteration, so nothing
+  is clipped.
+- A pivot test fails before any current of its iteration is updated (section
+  10.3), so an iteration with a pivot failure has no clip. The rule of
+  section 4.8 applies unchanged. The injected currents are those at the start
+  of the failing iteration, which can be clipped values of the iteration
+  before, and the held currents are 0 (section 3.4).
+- A clip can stop a current on the first current of a segment whose pivot
+  fails, where revision A steps past that segment. The lane's next step
+  starts from zero current (section 3.4) without the limiter (section 12.1),
+  so it leaves the segment as revision A does. With I = {0, 0x080000,
+  0x09999A}, R = {1.0, -1.0, 1.0} pu, continuous V, Z11 = 1.0 pu and
+  v_oc = 2.0 pu, the first step injects 0x080000 with PIVFAIL set, and the
+  next one converges to 0x119998 as revision A does. A group whose solution
+  moves across such a segment again on a later step fails again on that
+  step. With v_oc alternating between 2.0 and 0.6 pu in the same group,
+  every step at 2.0 pu injects 0x080000 with PIVFAIL set, where revision A
+  injects 0x119998.
+- The held currents are the final currents, clipped or not (section 3.4). A
+  step starts from its held currents whatever LIMITER was in the step before,
+  so the bit can be changed between any two steps.
+
+For a table whose breakpoints rise strictly, and a current within the
+clamp, a current moves at most one segment in an iteration and at most
+ITERLIM segments in a step. A group whose solution lies further away ends
+the step not converged and comes nearer in the following steps (section
+12.5). The following cases are exceptions.
+
+- Breakpoints that do not rise. With n = 4 and I = {0, 0x080000, 0x040000,
+  0x0C0000}, the current 0x04CCCD is in segment 2, and its downward clip to
+  0x03FFFF is searched as segment 0.
+- A duplicate breakpoint. With n = 4 and I = {0, 0x040000, 0x040000,
+  0x0C0000}, segment 1 is empty, and a downward clip from segment 2 is
+  searched as segment 0.
+- CLAMP lowered between steps below a held current. The clamp then moves the
+  current across any number of segments, also against the direction of the
+  step, and the element does not count as clipped.
+
+12.3 Status
+-----------
+
+ITERS[4l+19:4l+16] (CLIPS) gives the number of clipped iterations of lane l
+in the last step, 0 to 3. It is updated at the step end together with the
+rest of ITERS, so after LIMITER has been cleared it still shows the last
+step's count until the next step ends. It reads 0 after a step that the lane
+ran without the limiter.
+
+A step run with the limiter can differ from revision A in the results of the
+following table, and in no other register or port.
+
+============================  ===============================================
+Result                        Difference
+============================  ===============================================
+``lout_data``, held currents  a current stops at a bound, so the step can end
+                              on another current
+``lout_nconv``, STATUS.NCONV  a group can converge in another step, or end
+and NCSTEPS                   a step on a clip
+ITERS[4l+3:4l]                more or fewer iterations
+CLIPS                         0 in revision A
+STATUS.PIVFAIL                a clip can stop a current in a segment whose
+                              pivot fails, or keep it out of one
+============================  ===============================================
+
+12.4 Schedule and size
+----------------------
+
+The limiter needs I_k and I_(k+1) of each element at its update, in cycles
+56, 59 and 62 (section 10.3). The search already reads both, so no table read
+is added. Write the result of the search as k = h + 2^j - 1, where j is the
+number of trailing one bits of k and bit j of h is 0. The probe of bit j is
+h + 2^j = k + 1. It is rejected, and every later probe is accepted, so for
+k < 63 the last rejected probe is always k + 1, and its read has returned by
+the compare of the last probe (cycles 15, 16 and 17). It was rejected because
+k + 1 >= n_e, which means hi_e does not exist, or because I[k+1] > i_e. In
+revision B the search keeps the breakpoint of each rejected probe in one
+register an element, so the last one held is I_(k+1).
+
+The next iteration's search reloads element 1's segment registers with entry
+0 at the end of cycle 60 (section 10.2), two cycles before element 1's
+update. Each element therefore copies I_k, I_(k+1) and the two existence
+flags into bound registers of the limiter in the cycle in which its segment
+is available (16, 17 or 18), and these hold them until its update.
+
+The compares of s_e with hi_e and lo_e run beside the clamp compares on the
+same sum, and a_e uses the compare of ``|x_e|`` with TOL that the convergence
+test already makes. The clamped values of hi_e and lo_e, and whether each
+bound lies inside the clamp, are formed before the update, since both bounds
+are known from cycle 18 and C is static during a step. An upward clip then
+counts when hi_e < C and s_e > -C, and a downward clip when lo_e > -C and
+s_e < C, which are the cases in which clamp(u_e) differs from clamp(s_e).
+The update keeps its single cycle, with about 8% more logic on the update
+path, so the schedule stays at 63 cycles. A clipped iteration takes as long
+as any other.
+
+The cycle counts with and without a clip are listed in the following table.
+
+============================================  ==========  ==========  =====
+Figure                                        Revision A  Revision B  Bound
+============================================  ==========  ==========  =====
+iteration schedule                            63          63
+ITERCYC, with or without a clip               69          69          80
+step of three iterations, every one clipped   201         201         272
+============================================  ==========  ==========  =====
+
+The iteration keeps 11 cycles of margin against its bound. If synthesis needs
+a second update cycle, element 1's current is registered one cycle later, the
+schedule grows to 64 cycles, and the figures become 70 and 204.
+
+12.5 Large moves
+----------------
+
+The limiter moves a current at most one segment an iteration, so a move
+across N segments takes at least N / ITERLIM steps, rounded up, and each of
+them that ends on a clip is flagged not converged. On arrester and reactor
+curves this mostly delays the solution, as the following cases show.
+
+The reference model gives the injected currents of the following table for
+an arrester curve of 14 segments with breakpoints at 0, 0.0075, 0.01, 0.02,
+0.05, 0.1, 0.2, 0.5, 1, 1.5, 2, 3, 4 and 5 pu and voltages of 0, 0.90, 0.93,
+0.96, 1.00, 1.04, 1.08, 1.14, 1.20, 1.24, 1.27, 1.32, 1.36 and 1.40 pu there.
+Segment 0 runs through the origin with a slope of 120 pu, also below it, and
+the last segment keeps the slope of 0.04 pu. Z11 is 0.05 pu, and TOL and
+ITERLIM have their reset values. Each entry is one step in pu, and * marks a
+step flagged not converged.
+
+======================================  =================  ===============================
+Case                                    LIMITER clear      LIMITER set
+======================================  =================  ===============================
+surge: held 0, v_oc 1.45 pu             1.000*, 2.800      0.020*, 0.200*, 1.500*, 2.800
+surge: held 0, v_oc 1.60 pu             2.240*, 4.444      0.020*, 0.200*, 1.500*, 4.000*,
+                                                           4.444
+fall: held 2.8 pu, v_oc 0.80 pu         -1.567*, 0.007     1.000*, 0.100*, 0.010*, 0.007
+======================================  =================  ===============================
+
+During the surge at 1.45 pu the arrester carries less than 1% and then 7% of
+its current for the first two steps (4 us), which a hardware-in-the-loop
+test sees as an overvoltage. In the fall case revision A injects a current
+of the wrong sign for one step, and the limiter avoids it at the cost of two
+more flagged steps. These cases, the pivot failure that recurs under an
+alternating drive (section 12.2), and the cost of the limiter on the
+customer's own arrester and saturation models are points for the
+customer's validation of revision B.
