@@ -241,6 +241,11 @@ $(REVB_SRC)/patched: $(ECO_PATCHES) $(FROZEN_SOURCES)
 revb-model-test: $(REVB_SRC)/patched
 	cd $(REVB_SRC) && python3 -m pytest -q model/test_model.py
 
+# Revision B's layout starts from revision A's final layout
+REVB_LAYOUT := floorplan place stitch cts route finish gds signoff-one check-floorplan early equivalence \
+               picture picture-final picture-congestion picture-units views
+$(addprefix revb-,$(REVB_LAYOUT)): $(FINAL_DEF)
+
 revb-%: $(REVB_SRC)/patched
 	$(MAKE) $* BUILD=$(REVB) RTL_DIR=$(REVB_SRC)/rtl TB_DIR=$(REVB_SRC)/tb \
 	  FLOORPLAN_TCL=eco/floorplan.tcl FROZEN_DEF=$(FINAL_DEF) SIGNOFF_CONFIG=signoff/$(TOP)_revb.toml \

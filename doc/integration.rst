@@ -5,11 +5,48 @@ nlsolver: integration notes
 1. Block
 ========
 
-nlsolver is delivered as a hard block with GDS, LEF, Liberty for the slow,
-typical and fast corners, a gate netlist, SPEF and the SDC of each mode. Its
-function, ports and registers are given in the specification and the
-interface document. This note lists what the chip must provide and what it
-may assume.
+nlsolver is delivered as a hard block in two revisions, each with GDS, LEF,
+Liberty for the slow, typical and fast corners, a gate netlist, SPEF of each
+corner and the SDC of each mode. Its function, ports and registers are given
+in the specification and the interface document. This note lists what the
+chip must provide and what it may assume.
+
+Revision A is the solver without the step limiter. Revision B adds the
+segment-crossing step limiter of section 12 of the specification and is
+built inside revision A's outline. The two revisions share the items in the
+following table.
+
+=============================  ==============================================
+Item                           Same in both revisions
+=============================  ==============================================
+outline                        die and core, rows
+pins                           every pin's position, layer, shape and order
+port budgets                   the table of section 4
+pass-through                   exactly two ``clk_core`` cycles
+supply pins and feed points    TopMetal1 stripes, the assumption of section 5
+scan ports                     eight chains, the same ports
+=============================  ==============================================
+
+They differ in the items in the following table. The timing, power and size
+figures of each revision are those of its sign-off run, given in the
+README.
+
+=============================  =====================  =======================
+Item                           Revision A             Revision B
+=============================  =====================  =======================
+ID revision field              0x0A                   0x0B
+CTRL[8] LIMITER                reads 0, ignores       enables the limiter,
+                               writes                 reset 0
+ITERS[4l+19:4l+16] CLIPS       reads 0                clipped iterations of
+                                                      lane l in the last step
+scan chain lengths             chain report of A      chain report of B
+=============================  =====================  =======================
+
+A revision B block whose LIMITER has stayed clear since the last ``clk_core``
+reset behaves at its functional ports and registers as revision A does,
+except the revision field of ID. The limiter awaits the customer's validation
+against their arrester and saturation models (section 12.5 of the
+specification gives its cost on large moves).
 
 2. Outline and pins
 ===================
@@ -47,7 +84,9 @@ In scan test, ``test_mode`` bypasses the synchronizers.
 ======================
 
 The block meets the budgets in the following table at the slow corner,
-counted from the mean clock arrival at its port registers.
+counted from the mean clock arrival at the registers of each clock. Every
+port register lies within 0.25 ns of that mean and of the mean at the
+clock's port registers.
 
 =======================  ===========  ============  =========================
 Ports                    Clock        Outside time  Assumption
@@ -66,8 +105,9 @@ running while the block's core domain is in reset.
 5. Power
 ========
 
-The grid uses Metal1 rails, Metal5 stripes running east-west and TopMetal1
-stripes running north-south, which are the block's supply pins. The chip's
+The grid uses Metal1 rails, TopMetal1 stripes running north-south, which are
+the block's supply pins, and Metal5 stripes running east-west over the SRAMs
+only. The chip's
 TopMetal2 straps are assumed to run east-west across the block, a VDD strap
 every 200 um from 120 um above the block's south edge and a VSS strap every
 200 um from 20 um, and to feed every TopMetal1 stripe of their net with vias
@@ -84,3 +124,12 @@ Eight chains run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 are
 clocked by ``clk_core`` and chain 7 by ``clk_cfg``. In shift mode
 ``test_mode`` and ``scan_en`` are 1 and both clocks run at 20 MHz. The
 chains' order and lengths come with the netlist as a report.
+
+7. Convergence tolerance
+========================
+
+The residual carries 16 fraction bits, so with TOL at its reset value of 16
+LSB a coupled group whose matrix A has a small eigenvalue can alternate
+between two currents whose step lies just above TOL and never report
+converged (section 4.8 of the specification). For coupled groups a TOL of at
+least 64 LSB (2^-14 pu) is advised. This holds for both revisions.

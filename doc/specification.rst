@@ -670,11 +670,16 @@ Thevenin banks stand back to back at the west end of the middle band (lower
 R0, upper MX), 150 um from the west edge, so that link_rx, link_tx and the
 first pass-through stage fit between them and the west pins. Lane 1's
 voltage table stands alone at the east end of the middle band, 100 um from
-the east edge. Every macro keeps a 20 um keep-out, in which no row is left,
-also between the two banks: the kit's layouts hold Metal2 within 0.03 um of
-their edges, so abutted macros break the Metal2 and well spacing rules along
-their seam. A band of 15 um in front of each macro's pin edge is kept free of
-cells, so that the wires into the pins can turn there.
+the east edge. Every macro keeps a 20 um keep-out along its long edges, in
+which no row is left, also between the two banks: the kit's layouts hold
+Metal2 within 0.03 um of their edges, so abutted macros break the Metal2 and
+well spacing rules along their seam. The ends keep 40 um, and beyond each
+end a band of 60 um over the macro's height takes cells at half density at
+most. Every wire that passes a macro row turns at its ends, and with a
+plain 20 um keep-out global routing overflowed by a track at the corners of
+the Thevenin banks. A band of 15 um in front of each macro's pin edge, and
+40 um past both ends of that edge, is kept free of cells, so that the wires
+into the pins can turn there. Global placement aims at a density of 0.60.
 
 The link units and the first pass-through stage are held in a region along
 the west edge, and the second pass-through stage in a region along the east
@@ -685,8 +690,8 @@ edge. The rest of the logic is placed freely.
 
 The west edge carries both links and ``pt_in``, the east edge ``pt_out``, and
 the north edge the register port, clocks, resets and test ports. The
-pass-through pins stand in a band between the upper Thevenin bank and the
-north macro row, and each ``pt_out[i]`` stands level with ``pt_in[i]``, so
+pass-through pins stand in a band between the upper Thevenin bank's pin
+band and the north macro row, and each ``pt_out[i]`` stands level with ``pt_in[i]``, so
 that the bus crosses the die clear of every macro, on Metal3 as well as
 Metal5. Across a macro it had Metal5 alone beside the grid's stripes, and
 global routing overflowed there. The links' pins stand below that band,
@@ -696,11 +701,13 @@ the middle of the north channel. Pins use Metal2 to Metal4.
 11.5 Power grid
 ---------------
 
-Metal1 rails feed the cells. Metal5 stripes run east-west over about 9.5% of
-the layer and cross every SRAM's Metal4 supply pins (VDD!, VDDARRAY! and
-VSS!), with VDDARRAY joined to VDD. TopMetal1 stripes run north-south and are
-the block's supply pins. TopMetal2 is left to the chip. Signals route on
-Metal2 to Metal5.
+Metal1 rails feed the cells and join the TopMetal1 stripes directly through
+via stacks. TopMetal1 stripes run north-south and are the block's supply
+pins. Over each SRAM, Metal5 stripes run east-west, cross its Metal4 supply
+pins (VDD!, VDDARRAY! and VSS!) and join the TopMetal1 stripes, with
+VDDARRAY joined to VDD. Metal5 carries no stripes outside the SRAMs, where
+they would feed nothing and take tracks from the signals. TopMetal2 is left
+to the chip. Signals route on Metal2 to Metal5.
 
 11.6 Timing budgets
 -------------------
@@ -889,20 +896,23 @@ h + 2^j = k + 1. It is rejected, and every later probe is accepted, so for
 k < 63 the last rejected probe is always k + 1, and its read has returned by
 the compare of the last probe (cycles 15, 16 and 17). It was rejected because
 k + 1 >= n_e, which means hi_e does not exist, or because I[k+1] > i_e. In
-revision B the search keeps the breakpoint of each rejected probe in one
-register an element, so the last one held is I_(k+1).
+revision B the search keeps, in one register an element, the breakpoint and
+the existence flag of its last rejected probe, taken from the segment
+register one cycle after the compare so that the search loop itself is not
+lengthened. The last value held is therefore I_(k+1).
 
 The next iteration's search reloads element 1's segment registers with entry
 0 at the end of cycle 60 (section 10.2), two cycles before element 1's
-update. Each element therefore copies I_k, I_(k+1) and the two existence
-flags into bound registers of the limiter in the cycle in which its segment
-is available (16, 17 or 18), and these hold them until its update.
+update. One set of bound registers of the limiter takes the clamped bounds,
+and whether each lies inside the clamp, of the element that is updated next:
+element 3 in cycle 55, element 2 in cycle 58 and element 1 in cycle 60, the
+last cycle before the reload. A set for each element, filled at cycles 16 to
+18, gives the same results for about 900 more cells.
 
-The compares of s_e with hi_e and lo_e run beside the clamp compares on the
-same sum, and a_e uses the compare of ``|x_e|`` with TOL that the convergence
-test already makes. The clamped values of hi_e and lo_e, and whether each
-bound lies inside the clamp, are formed before the update, since both bounds
-are known from cycle 18 and C is static during a step. An upward clip then
+The compares of s_e with hi_e and lo_e are made on the carry-save form of
+i_e + x_e, beside the adder and the clamp compares, so that they do not wait
+for the sum, and a_e uses the compare of ``|x_e|`` with TOL that the
+convergence test already makes. C is static during a step. An upward clip then
 counts when hi_e < C and s_e > -C, and a downward clip when lo_e > -C and
 s_e < C, which are the cases in which clamp(u_e) differs from clamp(s_e).
 The update keeps its single cycle, with about 8% more logic on the update

@@ -47,8 +47,15 @@ set wide       [expr {double([$wide_master getWidth]) / $dbu}]
 set narrow     [expr {double([$narrow_master getWidth]) / $dbu}]
 set tall       [expr {double([$wide_master getHeight]) / $dbu}]
 set halo       20.0
-set west_strip 150.0
 set east_strip 100.0
+
+# A floorplan that sources this file may set these before it
+if {![info exists west_strip]} {
+  set west_strip 150.0
+}
+if {![info exists end_density]} {
+  set end_density 50
+}
 set middle     [expr {round(($core_y0 + $core_y1) / 2 / $row_height) * $row_height}]
 
 # Macros stand on the Metal2 track grid, which most of their pins follow:
@@ -161,7 +168,7 @@ foreach inst [$block getInsts] {
       continue
     }
     set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
-    $blockage setMaxDensity 50
+    $blockage setMaxDensity $end_density
   }
 }
 
