@@ -3,7 +3,7 @@
 # =============================================================================
 
 # Synthesis
-$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl Makefile tools/flow.mk
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
@@ -12,7 +12,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl Makefile tools/flow.m
 	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
 
 # Floorplan, grid and scan swap
-$(FLOORPLAN_ODB): $(SYNTH_NETLIST) $(FLOW_SCRIPTS) $(SDC_FUNC) $(FROZEN_DEF)
+$(FLOORPLAN_ODB): $(SYNTH_NETLIST) $(STAMP_DIR)/floorplan
 	mkdir -p $(FLOW_DIR)/reports
 	laypnr -exit $(FLOORPLAN_TCL) > $(FLOW_DIR)/floorplan.log 2>&1 || (tail -20 $(FLOW_DIR)/floorplan.log; exit 1)
 	grep -E "^(Frozen|Floorplan):" $(FLOW_DIR)/floorplan.log
@@ -20,28 +20,28 @@ $(FLOORPLAN_ODB): $(SYNTH_NETLIST) $(FLOW_SCRIPTS) $(SDC_FUNC) $(FROZEN_DEF)
 # Global placement
 # A constraint that matches nothing only warns in the tool, so its messages
 # fail the build here
-$(PLACED_ODB) $(PLACED_DEF) &: $(FLOORPLAN_ODB) flow/place.tcl
+$(PLACED_ODB) $(PLACED_DEF) &: $(FLOORPLAN_ODB) $(STAMP_DIR)/place
 	laypnr -exit flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || (tail -20 $(FLOW_DIR)/place.log; exit 1)
 	! grep -E "STA-036[0-9]|STA-0473" $(FLOW_DIR)/place.log
 	cat $(FLOW_DIR)/reports/place_summary.rpt
 
 # Scan chains stitched by location
-$(STITCHED_ODB): $(PLACED_ODB) flow/stitch.tcl
+$(STITCHED_ODB): $(PLACED_ODB) $(STAMP_DIR)/stitch
 	laypnr -exit flow/stitch.tcl > $(FLOW_DIR)/stitch.log 2>&1 || (tail -20 $(FLOW_DIR)/stitch.log; exit 1)
 	grep -E "^Chain" $(FLOW_DIR)/stitch.log
 
 # Clock trees, timing repair at both corners and detailed placement
-$(CTS_ODB): $(STITCHED_ODB) flow/cts.tcl flow/port_clock.tcl $(SDC_SHIFT)
+$(CTS_ODB): $(STITCHED_ODB) $(STAMP_DIR)/cts
 	laypnr -exit flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || (tail -20 $(FLOW_DIR)/cts.log; exit 1)
 	cat $(FLOW_DIR)/reports/cts_summary.rpt
 
 # Global route, antennas and detailed route
-$(ROUTED_ODB): $(CTS_ODB) flow/route.tcl
+$(ROUTED_ODB): $(CTS_ODB) $(STAMP_DIR)/route
 	laypnr -exit flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || (tail -20 $(FLOW_DIR)/route.log; exit 1)
 	cat $(FLOW_DIR)/reports/route_summary.rpt
 
 # Fill, checks and the final database
-$(FINAL_ODB) $(FINAL_DEF) &: $(ROUTED_ODB) flow/finish.tcl
+$(FINAL_ODB) $(FINAL_DEF) &: $(ROUTED_ODB) $(STAMP_DIR)/finish
 	laypnr -exit flow/finish.tcl > $(FLOW_DIR)/finish.log 2>&1 || (tail -20 $(FLOW_DIR)/finish.log; exit 1)
 	cat $(FLOW_DIR)/reports/final_summary.rpt
 
@@ -77,7 +77,7 @@ $(EQUIV_DIR)/equivalent: $(SYNTH_NETLIST) $(PLACED_ODB)
 	touch $@
 
 # Hand-off views, one corner a session
-$(VIEW_DIR)/$(TOP).lef: $(FINAL_ODB) $(FINAL_GDS) flow/views.tcl $(SDC_FUNC)
+$(VIEW_DIR)/$(TOP).lef: $(FINAL_ODB) $(FINAL_GDS) $(STAMP_DIR)/views
 	mkdir -p $(VIEW_DIR)
 	for corner in slow typ fast; do \
 	  libs="$(VIEW_LIBS_slow)"; \
@@ -86,5 +86,7 @@ $(VIEW_DIR)/$(TOP).lef: $(FINAL_ODB) $(FINAL_GDS) flow/views.tcl $(SDC_FUNC)
 	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DIR=$(VIEW_DIR) \
 	  laypnr -exit flow/views.tcl > $(VIEW_DIR)/$$corner.log 2>&1 || { tail -20 $(VIEW_DIR)/$$corner.log; exit 1; }; \
 	done
+	VIEW_CORNER=slow VIEW_MODE=shift VIEW_LIBS="$(VIEW_LIBS_slow)" VIEW_DIR=$(VIEW_DIR) \
+	laypnr -exit flow/views.tcl > $(VIEW_DIR)/shift.log 2>&1 || { tail -20 $(VIEW_DIR)/shift.log; exit 1; }
 	cp $(FINAL_GDS) $(VIEW_DIR)/$(TOP).gds
 	ls $(VIEW_DIR)
