@@ -81,6 +81,47 @@ FROZEN_DEF    ?=
 FLOW_SCRIPTS  := flow/setup.tcl $(FLOORPLAN_TCL) flow/macros.tcl flow/regions.tcl flow/pdn.tcl flow/scan.tcl
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
+# =============================================================================
+# Content stamps
+# =============================================================================
+
+# A stage is redone when the content of its inputs changes, not their dates,
+# since a new checkout gives every file a new date. Each stamp holds the
+# checksums of a stage's inputs and takes a new date only when they change.
+STAMP_DIR := $(BUILD)/stamps
+
+define stamp
+	@mkdir -p $(STAMP_DIR)
+	@new=$@.$$$$; sha256sum $^ > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+endef
+
+$(STAMP_DIR)/synth: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
+	$(stamp)
+
+$(STAMP_DIR)/floorplan: $(FLOW_SCRIPTS) $(SDC_FUNC) $(FROZEN_DEF)
+	$(stamp)
+
+$(STAMP_DIR)/place: flow/place.tcl
+	$(stamp)
+
+$(STAMP_DIR)/stitch: flow/stitch.tcl
+	$(stamp)
+
+$(STAMP_DIR)/cts: flow/cts.tcl flow/port_clock.tcl $(SDC_SHIFT)
+	$(stamp)
+
+$(STAMP_DIR)/route: flow/route.tcl
+	$(stamp)
+
+$(STAMP_DIR)/finish: flow/finish.tcl
+	$(stamp)
+
+$(STAMP_DIR)/gds: flow/stream.py
+	$(stamp)
+
+$(STAMP_DIR)/views: flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	$(stamp)
+
 export TOP THREADS RTL_FILES TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RC_TCL RCX_RULES DONT_USE SYNTH_DONT_USE
 export SDC_FUNC SDC_SHIFT SDC_DIR SYNTH_DIR SYNTH_NETLIST FLOW_DIR FLOORPLAN_TCL FROZEN_DEF
 
@@ -163,7 +204,7 @@ picture-congestion: $(ROUTED_ODB)
 # =============================================================================
 
 # Cells and macros from their kit layouts, with the platform's layer map
-$(FINAL_GDS): $(FINAL_DEF) flow/stream.py
+$(FINAL_GDS): $(FINAL_DEF) $(STAMP_DIR)/gds
 	LAYER_MAP=$(LAYER_MAP) CELL_GDS="$(CELL_GDS) $(MACRO_GDS)" \
 	$(PYTHON_EXE) flow/stream.py $(FINAL_DEF) $@ > $(FLOW_DIR)/stream.log 2>&1 || (tail -20 $(FLOW_DIR)/stream.log; exit 1)
 	tail -3 $(FLOW_DIR)/stream.log

@@ -14,9 +14,16 @@ foreach lib $::env(VIEW_LIBS) {
 }
 read_db $flow_dir/final.odb
 
+# Scan shift constraints behind the built tree, alone in a session of their own
+set ::clock_tree_built 1
+if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) eq "shift"} {
+  read_sdc $::env(SDC_SHIFT)
+  write_sdc -no_timestamp $views/nlsolver_shift.sdc
+  exit
+}
+
 # Functional constraints behind the built tree, without the outside driver,
 # which belongs to the chip's side of each port
-set ::clock_tree_built 1
 set ::timing_view 1
 read_sdc $::env(SDC_FUNC)
 source $::env(RC_TCL)
