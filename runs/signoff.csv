@@ -1,16 +1,16 @@
 name,figure,value
 nlsolver,bench_iter_cycles,69
 nlsolver,bench_step_cycles,201
-nlsolver,cell_area_um2,870302
+nlsolver,cell_area_um2,867915
 nlsolver,core_area_um2,2.06504e+06
 nlsolver,die_area_um2,2.13206e+06
 nlsolver,excepted_endpoints,1845
 nlsolver,exceptions,17
-nlsolver,hold_slack_ns,0.032181
+nlsolver,hold_slack_ns,0.043682
 nlsolver,max_delays_ns,77.35
 nlsolver,period_ns,7.35
-nlsolver,power_mw,21.9119
-nlsolver,setup_slack_ns,0.552527
+nlsolver,power_mw,21.4178
+nlsolver,setup_slack_ns,0.608809
 nlsolver,synth_cells,47674
 nlsolver,timed_endpoints,30840
-nlsolver,wire_length_um,3.82598e+06
+nlsolver,wire_length_um,3.77819e+06

@@ -1,0 +1,95 @@
+=========================================
+r12: revision A signed off again
+=========================================
+
+Revision A was rebuilt from synthesis to GDS with the flow of commit b85b417
+and signed off in the working tree with ``make signoff-one`` and
+``--record``. The sign-off command gave SIGNOFF PASS with 29 checks passed,
+the die-area goal included, and the own checks passed. The figures below
+come from that run. The clean-checkout sign-off of both revisions is run
+r14.
+
+1. Main figures
+===============
+
+The main figures against run r10 are listed in the following table.
+
+==============================  ==============  ==============
+Figure                          r10             r12
+==============================  ==============  ==============
+setup slack, func, slow         +0.553 ns       +0.609 ns
+hold slack, fast                +0.032 ns       +0.044 ns
+port skew, slow (sign-off)      0.432 ns        0.159 ns
+clock skew (sign-off)           -               0.252 ns
+global route overflow           4 edges         0
+die area                        2,132,056 um2   2,132,056 um2
+cells after routing             55,591          55,145
+standard-cell area              870,302 um2     867,915 um2
+static IR drop, worst rail      0.148%          0.118%
+power, workload                 21.9 mW         21.4 mW
+DRC markers                     0               0
+==============================  ==============  ==============
+
+The die-area goal of the specification is at most 2,135,000 um2.
+
+2. Worst paths
+==============
+
+The worst setup paths of the functional mode at the slow corner, from the
+sign-off command's timing facts (slack, endpoint, startpoint):
+
+.. code-block:: text
+
+   0.609  u_link_tx.u_port.g_gate[1].slice_q[10]/D      u_link_tx.lout_valid/Q
+   0.764  g_lane[0].u_lane.u_mac_b.b_q[4]/D             g_lane[0].u_lane.u_mac_a.shift_stage_q/Q
+   0.774  u_thev_store.g_bank[1].u_read...slice_q[24]/D u_thev_store.g_bank[1].u_bank.u_macro/A_DOUT[24]
+
+The first is link_tx's hold of its output beat, whose enable fans out to 96
+gated registers along the west edge. The third is the SRAM read path of
+section 11.6.
+
+The worst hold paths at the fast corner, the same in both modes:
+
+.. code-block:: text
+
+   0.044  g_lane[1].u_lane.z33_q[8]/SCD                 scan_in[5]
+   0.047  g_lane[0].u_lane.u_table.u_segment.u_macro/A_DIN[46]
+                                                        g_lane[0].u_lane.u_table.wdata_q[22]/Q
+   0.057  u_cfg_front.u_hold.g_gate[0].slice_q[28]/D    cfg_wdata[28]
+
+Hold is limited by the scan inputs into the first flop of each chain, then
+by the SRAM data inputs and the register-port inputs, each a path from a
+register or port that the tree reaches early into an end that it reaches
+late. The flow repairs hold to 0.03 ns, so these ends sit just above it.
+
+The scan shift mode's worst slacks are +6.150 ns setup at the slow corner
+(u_cfg_front to u_cfg_back, the register port's holding registers) and
++0.044 ns hold at the fast corner, the scan input path above.
+
+3. Ports
+========
+
+The worst slack of each interface group over the slow, typical and fast
+corners of the functional mode is listed in the following table.
+
+=================  ===========  ===========  ===============================
+Group              Setup (ns)   Hold (ns)    Worst port, setup / hold
+=================  ===========  ===========  ===============================
+link in            +0.951       +0.068       lout_ready / lin_data[12]
+link out           +1.889       +0.246       lout_data[51] / lout_nconv[2]
+pass-through in    +2.977       +0.061       pt_in[25] / pt_in[87]
+pass-through out   +2.371       +0.158       pt_out[32] / pt_out[185]
+register port in   +9.987       +0.057       cfg_wdata[14] / cfg_wdata[28]
+register port out  +9.594       +0.259       cfg_rdata[26] / cfg_rdata[19]
+=================  ===========  ===========  ===============================
+
+Setup is at the slow corner and hold at the fast corner in every group. The
+port skew check's offsets are those of x12 in run r11, since the layout is
+the same.
+
+4. Not covered
+==============
+
+Metal density and metal fill are still unchecked. The two mutant survivors
+of run r05 remain (a_go and voltage_read_q stuck at 1, with mutants at 100%
+and control mutants at 90%).
