@@ -20,6 +20,9 @@ r06  30ba16b [4]  3      routed      +0.607    0         +0.030     -         0 
 r07  332e2fa      3      routed      +0.553    0         +0.032     4 [6]     0    870,302      55,591 [5]  r07_full_pass_fixed.rst
 r09  c2114c4      3      routed      +0.553    0         +0.032     4 [6]     0    870,302      55,591 [5]  r09_clean_checkout.rst
 r10  d79ee9c      3      signed off  +0.553    0         +0.032     4 [6]     0    870,302      55,591 [5]  r10_signoff_pass.rst
+r11  b85b417 [7]  3      routed      +0.802    0         +0.056     0         0    867,915      55,153 [5]  r11_route_overflow_port_skew.rst
+r12  b85b417      3      signed off  +0.609    0         +0.044     0         0    867,915      55,145 [5]  r12_revision_a_signoff.rst
+r13  22a203b B    3      partial     +0.609    0         +0.055     0 [8]     0    931,431      59,292 [5]  r13_revision_b_layout.rst
 ===  ===========  =====  ==========  ========  ========  =========  ========  ===  ===========  ==========  ==========================
 
 [1] overflowed gcell edges of a trial global route outside the flow, 109 of
@@ -29,7 +32,11 @@ of that commit with the stage scripts before they were committed. [5] after
 the clock trees and repair, without fill; synthesis gives 47,674. [6] edges
 one track over the reduced capacity, with free physical tracks; detailed
 routing clean. Routed runs give the worst setup and hold over the slow,
-typical and fast corners of sign-off.
+typical and fast corners of sign-off. [7] trial x12 of the record, with the
+scripts of that commit before they were committed; its timing is the
+route stage's estimate. [8] at the route that detailed routing starts
+from; the first global route left one edge one track over. "B" marks
+revision B; every other run is revision A.
 
 2. Other checks
 ===============
