@@ -28,6 +28,10 @@ to 1526). Three readings of the routed database decided the cause.
   that pass a macro row turn at its ends, where cells packed up to the
   keep-out.
 
+``runs/congestion.png``, drawn from r07's congestion report on its
+placement, marks the overflowed edges before the fixes. The flow's routes
+after them have none to mark.
+
 The fixes were tried in the following order. The overflow columns count
 edges at the first and at the incremental global route; "tightest" is the
 router's fullest 4 x 4 gcell area.

@@ -87,7 +87,35 @@ Setup is at the slow corner and hold at the fast corner in every group. The
 port skew check's offsets are those of x12 in run r11, since the layout is
 the same.
 
-4. Not covered
+4. Units against the macros
+===========================
+
+``runs/units.png`` shows the legal placement after the clock tree, each
+unit's cells in a colour of their own (``make picture-units``). Synthesis is
+flat, so only registers keep their unit's name: every other cell takes the
+unit of the nearest named cell in the netlist, over nets of up to 32 pins
+and without clock, reset and scan-enable nets. The picture shows the
+following.
+
+- Lane 0 fills the south band from its two tables at the south-west to the
+  east end, above lane 1's segment table too.
+- Lane 1 fills the north-east quarter and the east end of the middle band
+  around its voltage table. Its segment table stands in the south-east
+  corner, under lane 0's logic, so its search loop runs 300 to 700 um north
+  to the lane's logic.
+- Lane 2 fills the north band from its tables at the north-west to the
+  middle of the die.
+- The sequencer, the Thevenin store and the register port sit in the middle
+  of the die east of the Thevenin banks, between the three lanes. The link
+  units and the first pass-through stage sit in the west strip, the second
+  pass-through stage in the east strip.
+
+Lane 1's segment table is the one macro far from its lane's logic. The
+north-east corner, where a fourth lane's segment table would stand, is free
+with three lanes. Timing meets with the search loop as placed, so the
+macros were kept where the floorplan puts them.
+
+5. Not covered
 ==============
 
 Metal density and metal fill are still unchecked. The two mutant survivors

@@ -62,15 +62,15 @@ ends, at half density, filled with the added cells. The trials below
 changed only the settings that the floorplan of revision B passes to the
 macro step.
 
-=======  ==========================================  =====  =====  ========
+=======  ===========================================  =====  =====  ========
 Trial    Change                                       First  Incr.  WNS (ns)
-=======  ==========================================  =====  =====  ========
+=======  ===========================================  =====  =====  ========
 b0       revision A's settings                        7      5      +0.388
 b1       banks 10.8 um further east, so that their    1      0      +0.558
          ends stand between TopMetal1 stripes
 b2       35% density beyond the macro ends            1      0      +0.640
 b3       b1 and b2                                    1      0      +0.817
-=======  ==========================================  =====  =====  ========
+=======  ===========================================  =====  =====  ========
 
 The flow took b2, the smaller change. Its first global route leaves one
 edge one track over at the north pin channel (x 1166 to 1195 um, y 893 to
