@@ -83,8 +83,9 @@ S5    A swap written together with ENABLE = 0     wrong         Every swap reque
 
 The findings on the step limiter, their severity, the fix and the covering
 test are listed in the following table. Test names are those of the
-reference model's tests, and the revision B bench run with the limiter
-cases is not written yet.
+reference model's tests. The revision B bench's limiter run
+(``+test=limiter``) plays the five limiter cases against the RTL and
+passes.
 
 ====  ========================================  ==============  ========================================  ==================================================
 Id    Failing case                              Severity        Fix                                       Covered by
