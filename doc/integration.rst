@@ -133,3 +133,11 @@ LSB a coupled group whose matrix A has a small eigenvalue can alternate
 between two currents whose step lies just above TOL and never report
 converged (section 4.8 of the specification). For coupled groups a TOL of at
 least 64 LSB (2^-14 pu) is advised. This holds for both revisions.
+
+8. Fill
+=======
+
+The block carries no metal or active fill. Its densities without fill,
+measured with the kit's density rules on revision A, are Activ 31.7%,
+Metal1 to Metal5 14.2% to 28.9% and TopMetal1 7.9%, all below the kit's
+minimums, so the chip's fill must cover the block.

@@ -118,6 +118,11 @@ macros were kept where the floorplan puts them.
 5. Not covered
 ==============
 
-Metal density and metal fill are still unchecked. The two mutant survivors
+The kit's density rules are not part of sign-off. They were run alone on
+this GDS (the kit's DRC script with ``--density_only``, 14 minutes) and
+failed, since no fill is drawn: Activ 31.7% against at least 35%, Metal1
+to Metal5 between 14.2% and 28.9% against at least 35%, TopMetal1 7.9%
+against at least 25%, and the fill windows of Metal2 to Metal5 (10 markers
+each). The two mutant survivors
 of run r05 remain (a_go and voltage_read_q stuck at 1, with mutants at 100%
 and control mutants at 90%).
