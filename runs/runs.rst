@@ -23,6 +23,8 @@ r10  d79ee9c      3      signed off  +0.553    0         +0.032     4 [6]     0 
 r11  b85b417 [7]  3      routed      +0.802    0         +0.056     0         0    867,915      55,153 [5]  r11_route_overflow_port_skew.rst
 r12  b85b417      3      signed off  +0.609    0         +0.044     0         0    867,915      55,145 [5]  r12_revision_a_signoff.rst
 r13  22a203b B    3      partial     +0.609    0         +0.055     0 [8]     0    931,431      59,292 [5]  r13_revision_b_layout.rst
+r14  22a203b      3      signed off  +0.609    0         +0.044     0         0    867,915      55,145 [5]  r14_clean_checkout_both.rst
+r14  22a203b B    3      signed off  +0.609    0         +0.055     0 [8]     0    931,431      59,284 [5]  r14_clean_checkout_both.rst
 ===  ===========  =====  ==========  ========  ========  =========  ========  ===  ===========  ==========  ==========================
 
 [1] overflowed gcell edges of a trial global route outside the flow, 109 of
@@ -49,3 +51,8 @@ revision B; every other run is revision A.
   shows remain (``r05_mutants.rst``).
 - The scan flush, the reset simulation and the skew report, each seen to
   fail on a broken input (``r08_own_checks.rst``).
+- The port-register skew check, which replaced the skew report, failed on
+  r10's routed layout with the link registers 407 ps after the clock's mean
+  and passed from r11 on (``r11_route_overflow_port_skew.rst``).
+- The kit's density rules, run alone on r12's GDS, failed without fill
+  (``r12_revision_a_signoff.rst``).
