@@ -113,9 +113,13 @@ every 200 um from 120 um above the block's south edge and a VSS strap every
 200 um from 20 um, and to feed every TopMetal1 stripe of their net with vias
 where they cross it. The 135 VDD and 162 VSS crossings are the feed points
 given to sign-off for the static IR-drop analysis. A chip with fewer or
-narrower straps must check the block's drop again with its own feed points. The specification's limit
-of 3% per rail covers the block's own grid only; the chip's straps and
-bumps add their own drop on top.
+narrower straps must check the block's drop again with its own feed
+points. The specification's limit of 3% per rail covers the block's own
+grid only, and the chip's straps and bumps add their own drop on top.
+
+The chip's grid needs no stripes of its own inside the block. Vias from its
+TopMetal2 straps down to the block's TopMetal1 stripes are enough, and the
+block's Metal5 stripes already join the SRAMs' supply pins.
 
 6. Scan
 =======
@@ -141,3 +145,37 @@ The block carries no metal or active fill. Its densities without fill,
 measured with the kit's density rules on revision A, are Activ 31.7%,
 Metal1 to Metal5 14.2% to 28.9% and TopMetal1 7.9%, all below the kit's
 minimums, so the chip's fill must cover the block.
+
+9. Hand-off views
+=================
+
+``make views`` builds the views of revision A in ``build/views`` and
+``make revb-views`` those of revision B in ``build/revb/views``. Each
+corner's Liberty and SPEF is written in a session that holds only that
+corner's libraries, because with several corners loaded the fast view
+takes the slow corner's clock-to-output and would hide hold misses at the
+chip. The views are written from the functional constraints without the
+outside driver, so that the chip's own driver is counted once. The kit has
+one set of extraction rules, so the three SPEF files carry the same
+parasitics to rounding.
+
+The Liberty views give the clock insertion delay inside the block as its
+shortest and longest clock-tree path. The chip's clock tree must allow for
+it at each clock pin. The following table gives both paths for a clock
+edge of zero transition, read from the views of run r14.
+
+=======  ==========  =====================  =====================
+Corner   Clock       Revision A (ns)        Revision B (ns)
+=======  ==========  =====================  =====================
+slow     clk_core    0.688 to 0.893         0.646 to 0.906
+slow     clk_cfg     0.342 to 0.479         0.342 to 0.479
+typical  clk_core    0.436 to 0.570         0.412 to 0.576
+typical  clk_cfg     0.218 to 0.306         0.218 to 0.306
+fast     clk_core    0.301 to 0.390         0.285 to 0.394
+fast     clk_cfg     0.149 to 0.209         0.149 to 0.209
+=======  ==========  =====================  =====================
+
+The LEF gives the antenna gate and diffusion areas of each signal pin, so
+that the chip's router can check the antenna ratio of every net that
+crosses the block's edge. The unread inputs (``cfg_addr[1:0]`` and
+``lin_data[95:72]``) carry none.

@@ -25,6 +25,8 @@ r12  b85b417      3      signed off  +0.609    0         +0.044     0         0 
 r13  22a203b B    3      partial     +0.609    0         +0.055     0 [8]     0    931,431      59,292 [5]  r13_revision_b_layout.rst
 r14  22a203b      3      signed off  +0.609    0         +0.044     0         0    867,915      55,145 [5]  r14_clean_checkout_both.rst
 r14  22a203b B    3      signed off  +0.609    0         +0.055     0 [8]     0    931,431      59,284 [5]  r14_clean_checkout_both.rst
+r15  22a203b      3      release     +0.609    0         +0.044     0         0    867,915      55,145 [5]  r15_release.rst
+r15  22a203b B    3      release     +0.609    0         +0.055     0 [8]     0    931,431      59,284 [5]  r15_release.rst
 ===  ===========  =====  ==========  ========  ========  =========  ========  ===  ===========  ==========  ==========================
 
 [1] overflowed gcell edges of a trial global route outside the flow, 109 of
