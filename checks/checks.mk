@@ -1,17 +1,17 @@
 # =============================================================================
-# checks.mk : scan flush, reset unknowns and clock skew report
+# checks.mk : scan flush, reset unknowns, clock skew and base layers
 # =============================================================================
 
 CHECK_DIR = $(BUILD)/checks
 
-.PHONY: check-scan check-xprop check-skew
+.PHONY: check-scan check-xprop check-skew base-layers-digest check-base-layers
 
 # =============================================================================
 # Scan flush
 # =============================================================================
 
-# The newest stitched layout is checked: routed, clock tree or placed
-SCAN_LAYOUTS ?= $(FLOW_DIR)/routed.def $(FLOW_DIR)/cts.def $(FLOW_DIR)/stitched.def
+# The newest stitched layout is checked: routed, clock tree, spares or placed
+SCAN_LAYOUTS ?= $(FLOW_DIR)/routed.def $(FLOW_DIR)/cts.def $(FLOW_DIR)/spared.def $(FLOW_DIR)/stitched.def
 SCAN_CHAINS  ?= $(FLOW_DIR)/reports/chains.rpt
 SCAN_DIR     = $(CHECK_DIR)/scan
 CELL_MODELS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -24,10 +24,10 @@ check-scan:
 	@layout=$$(ls -t $(SCAN_LAYOUTS) 2>/dev/null | head -1); \
 	  if [ -z "$$layout" ]; then echo "FAIL no stitched layout in $(FLOW_DIR)"; exit 1; fi; \
 	  if [ ! -f $(SCAN_CHAINS) ]; then echo "FAIL no chain report $(SCAN_CHAINS)"; exit 1; fi; \
-	  SCAN_DEF=$$layout SCAN_NETLIST=$(SCAN_DIR)/netlist.v \
+	  SCAN_DEF=$$layout SCAN_CHAINS=$(SCAN_CHAINS) SCAN_NETLIST=$(SCAN_DIR)/netlist.v \
 	  openroad -exit -no_init checks/scan_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 \
 	    || { tail -5 $(SCAN_DIR)/netlist.log; exit 1; }; \
-	  tail -1 $(SCAN_DIR)/netlist.log
+	  tail -2 $(SCAN_DIR)/netlist.log
 	@awk '$$1 ~ /^[0-9]+$$/ && NF == 6 { print "+length" $$1 "=" $$3 }' $(SCAN_CHAINS) > $(SCAN_DIR)/lengths.f
 	$(sim_scan_flush)
 
@@ -65,5 +65,20 @@ check-skew:
 	    echo; \
 	  done; \
 	  exit $$failed
+
+# =============================================================================
+# Base layers of the final layout against a released digest
+# =============================================================================
+
+# Placement of every cell, fill and taps included, hashed whole and by tile
+BASE_LAYERS_DIGEST ?= checks/base_layers/$(TOP).txt
+BASE_LAYERS_LABEL  ?=
+
+base-layers-digest:
+	@mkdir -p $(dir $(BASE_LAYERS_DIGEST))
+	python3 checks/base_layers.py write $(FINAL_DEF) $(BASE_LAYERS_DIGEST) --label "$(BASE_LAYERS_LABEL)"
+
+check-base-layers:
+	python3 checks/base_layers.py compare $(FINAL_DEF) $(BASE_LAYERS_DIGEST)
 
 include tools/checks.mk

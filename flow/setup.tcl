@@ -4,7 +4,9 @@
 
 set top $::env(TOP)
 set flow_dir $::env(FLOW_DIR)
-set_thread_count $::env(THREADS)
+# The layout repeats exactly only at one thread count, so every layout stage
+# runs at the count of the released databases, whatever the machine has
+set_thread_count 8
 
 # Timing views, slow corner, and the fast corner for stages that repair hold
 foreach lib $::env(SLOW_LIBS) {

@@ -7,7 +7,7 @@
 set corner   $::env(VIEW_CORNER)
 set flow_dir $::env(FLOW_DIR)
 set views    $::env(VIEW_DIR)
-set_thread_count $::env(THREADS)
+set_thread_count 8
 
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
