@@ -5,7 +5,8 @@
 set top     $::env(TOP)
 set out_dir $::env(SYNTH_DIR)
 
-set_thread_count $::env(THREADS)
+# Pinned to the thread count of the released databases, as in the layout
+set_thread_count 8
 
 # Libraries
 # Macros come last, since the first library sets the units
