@@ -10,6 +10,8 @@ PDK_ROOT   ?= /opt/pdk
 FLOW_HOME  ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 export PDK_ROOT FLOW_HOME
+# Simulation and equivalence threads; synthesis and layout run at the
+# release's 8 threads, set in their scripts
 THREADS ?= 4
 
 # Sources: the frozen revision A here, or revision B's patched copy
@@ -65,6 +67,8 @@ FLOORPLAN_ODB := $(FLOW_DIR)/floorplan.odb
 PLACED_ODB    := $(FLOW_DIR)/placed.odb
 PLACED_DEF    := $(FLOW_DIR)/placed.def
 STITCHED_ODB  := $(FLOW_DIR)/stitched.odb
+SPARED_ODB    := $(FLOW_DIR)/spared.odb
+SPARED_DEF    := $(FLOW_DIR)/spared.def
 CTS_ODB       := $(FLOW_DIR)/cts.odb
 ROUTED_ODB    := $(FLOW_DIR)/routed.odb
 FINAL_ODB     := $(FLOW_DIR)/final.odb
@@ -107,6 +111,9 @@ $(STAMP_DIR)/place: flow/place.tcl
 $(STAMP_DIR)/stitch: flow/stitch.tcl
 	$(stamp)
 
+$(STAMP_DIR)/spares: flow/spares.tcl
+	$(stamp)
+
 $(STAMP_DIR)/cts: flow/cts.tcl flow/port_clock.tcl $(SDC_SHIFT)
 	$(stamp)
 
@@ -125,8 +132,8 @@ $(STAMP_DIR)/views: flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT)
 export TOP THREADS RTL_FILES TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RC_TCL RCX_RULES DONT_USE SYNTH_DONT_USE
 export SDC_FUNC SDC_SHIFT SDC_DIR SYNTH_DIR SYNTH_NETLIST FLOW_DIR FLOORPLAN_TCL FROZEN_DEF
 
-.PHONY: all synth floorplan place stitch cts route finish gds equivalence early clean cases model-test \
-        check-floorplan signoff-ci ci picture picture-final picture-congestion picture-units signoff signoff-one views \
+.PHONY: all synth floorplan place stitch spares cts route finish gds equivalence early clean cases model-test \
+        check-floorplan check-spares signoff-ci ci picture picture-final picture-congestion picture-units signoff signoff-one views \
         revb-sources revb-model-test
 
 all: place
@@ -138,6 +145,8 @@ floorplan: $(FLOORPLAN_ODB)
 place: $(PLACED_ODB)
 
 stitch: $(STITCHED_ODB)
+
+spares: $(SPARED_ODB)
 
 cts: $(CTS_ODB)
 
@@ -167,15 +176,24 @@ model-test:
 # Own checks
 # =============================================================================
 
-# Placed design against the floorplan and scan targets
+# Placed design against the floorplan and scan targets, and with the spare
+# groups in, their contents and spread as well
 CHECK_UTIL_MIN ?= 49
 CHECK_UTIL_MAX ?= 55
 REVB_UTIL_MAX  ?= 58
+SPARE_DISTANCE ?= 115
 check-floorplan: $(PLACED_DEF)
 	CHECK_DEF=$(PLACED_DEF) CHECK_FLOW="$(FLOW_SCRIPTS) flow/place.tcl" \
 	CHECK_UTIL_MIN=$(CHECK_UTIL_MIN) CHECK_UTIL_MAX=$(CHECK_UTIL_MAX) \
 	openroad -exit -no_init checks/floorplan_targets.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|FLOORPLAN)" $(FLOW_DIR)/check_floorplan.log; exit $$status
+
+check-spares: $(SPARED_DEF)
+	CHECK_DEF=$(SPARED_DEF) CHECK_FLOW="$(FLOW_SCRIPTS) flow/place.tcl" \
+	CHECK_UTIL_MIN=$(CHECK_UTIL_MIN) CHECK_UTIL_MAX=$(CHECK_UTIL_MAX) \
+	CHECK_SPARES=1 CHECK_SPARE_DISTANCE=$(SPARE_DISTANCE) \
+	openroad -exit -no_init checks/floorplan_targets.tcl > $(FLOW_DIR)/check_spares.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|FLOORPLAN)" $(FLOW_DIR)/check_spares.log; exit $$status
 
 # Layout picture of the placed design
 PICTURE_WIDTH ?= 900
@@ -228,7 +246,7 @@ signoff:
 signoff-one: $(FINAL_DEF) $(FINAL_GDS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) check-floorplan check-scan check-xprop check-skew views || status=1; \
+	$(MAKE) check-floorplan check-spares check-scan check-xprop check-skew check-base-layers views || status=1; \
 	exit $$status
 
 # =============================================================================
@@ -251,7 +269,10 @@ views: $(VIEW_DIR)/$(TOP).lef
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci
 
-ci: model-test signoff-ci place check-floorplan equivalence early revb-model-test revb-signoff-ci
+# Revision B's flow reads revision A's final layout, so CI takes revision A
+# to its final DEF, and checks its spares and base layers on the way
+ci: model-test signoff-ci place check-floorplan equivalence early finish check-spares check-base-layers \
+    revb-model-test revb-signoff-ci revb-place revb-check-floorplan revb-equivalence revb-early
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(EQUIV_DIR) $(EARLY_DIR) $(REVB)
@@ -283,13 +304,15 @@ revb-model-test: $(REVB_SRC)/patched
 	cd $(REVB_SRC) && python3 -m pytest -q model/test_model.py
 
 # Revision B's layout starts from revision A's final layout
-REVB_LAYOUT := floorplan place stitch cts route finish gds signoff-one check-floorplan early equivalence \
-               picture picture-final picture-congestion picture-units views
+REVB_LAYOUT := floorplan place stitch spares cts route finish gds signoff-one check-floorplan check-spares early \
+               equivalence picture picture-final picture-congestion picture-units views base-layers-digest \
+               check-base-layers
 $(addprefix revb-,$(REVB_LAYOUT)): $(FINAL_DEF)
 
 revb-%: $(REVB_SRC)/patched
 	$(MAKE) $* BUILD=$(REVB) RTL_DIR=$(REVB_SRC)/rtl TB_DIR=$(REVB_SRC)/tb \
 	  FLOORPLAN_TCL=eco/floorplan.tcl FROZEN_DEF=$(FINAL_DEF) SIGNOFF_CONFIG=signoff/$(TOP)_revb.toml \
+	  BASE_LAYERS_DIGEST=checks/base_layers/$(TOP)-revb.txt \
 	  CHECK_UTIL_MAX=$(REVB_UTIL_MAX)
 
 include tools/flow.mk

@@ -4,7 +4,8 @@
 
 # Usage: openroad -exit -no_init checks/floorplan_targets.tcl
 # Environment: TECH_LEF, CELL_LEF, MACRO_LEFS, CHECK_DEF, CHECK_FLOW (flow scripts),
-# CHECK_UTIL_MIN and CHECK_UTIL_MAX (percent)
+# CHECK_UTIL_MIN and CHECK_UTIL_MAX (percent), and for a layout with spares
+# CHECK_SPARES=1 and CHECK_SPARE_DISTANCE (um)
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
@@ -50,6 +51,7 @@ if {$ratio < 1.8 || $ratio > 2.2} {
 # =============================================================================
 
 set cell_area  0.0
+set spare_area 0.0
 set macro_area 0.0
 set flops      0
 set scan_flops 0
@@ -65,7 +67,11 @@ foreach inst [$block getInsts] {
   if {[$master isFiller] || [string match "*_tap*" [$master getName]]} {
     continue
   }
-  set cell_area [expr {$cell_area + $area}]
+  if {[string match "spare_g*" [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
   set name [$master getName]
   if {[regexp {^sg13g2_s?df} $name]} {
     incr flops
@@ -76,10 +82,12 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+set with_spares [expr {100.0 * ($cell_area + $spare_area) / ($core_area - $macro_area)}]
 if {$utilization < $::env(CHECK_UTIL_MIN) || $utilization > $::env(CHECK_UTIL_MAX)} {
   fail [format "utilization %.1f%% outside %s%% to %s%%" $utilization $::env(CHECK_UTIL_MIN) $::env(CHECK_UTIL_MAX)]
 } else {
-  pass [format "utilization %.1f%% (cells %.0f um2, core %.0f um2, macros %.0f um2)" $utilization $cell_area $core_area $macro_area]
+  pass [format "utilization %.1f%% without spares, %.1f%% with them (cells %.0f um2, spares %.0f um2, core %.0f um2, macros %.0f um2)" \
+    $utilization $with_spares $cell_area $spare_area $core_area $macro_area]
 }
 
 # =============================================================================
@@ -332,6 +340,118 @@ for {set chain 0} {$chain < 8} {incr chain} {
       fail "port $port missing"
     }
   }
+}
+
+# =============================================================================
+# Spare groups
+# =============================================================================
+
+# Every standard cell must lie within CHECK_SPARE_DISTANCE of a spare of each
+# kind, distances taken between cell centres. Spares are found by name.
+if {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES)} {
+  set kinds {inv nand2 nor2 aoi21 oai21 mux2 xor2 buf dffr dffrs tie_low tie_high}
+  set limit $::env(CHECK_SPARE_DISTANCE)
+  set bucket 150.0
+  set groups {}
+  set logic {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [string match "*_tap*" [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[regexp {^(spare_g\d+)_(.+)$} [$inst getName] -> group kind]} {
+      regsub {^tie_low\d+$} $kind tie_low kind
+      dict set groups $group $kind 1
+      lappend spares($kind) [list $x $y]
+      lappend spare_buckets($kind,[expr {int($x / $bucket)}],[expr {int($y / $bucket)}]) [list $x $y]
+
+      # Inputs on ties, outputs open, flops on a clock and off the chains
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+          if {![string match "*tie*" $kind] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+            fail "spare [$inst getName] drives $pin"
+          }
+          continue
+        }
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set driver ""
+        if {$net ne "NULL"} {
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+              set driver [[[$other getInst] getMaster] getName]
+            }
+          }
+        }
+        if {$pin eq "CLK"} {
+          if {$net eq "NULL" || [string match "sg13g2_tie*" $driver]} {
+            fail "spare flop [$inst getName] has no clock"
+          }
+        } elseif {![string match "sg13g2_tie*" $driver]} {
+          fail "spare [$inst getName] pin $pin is not tied"
+        }
+      }
+    } else {
+      lappend logic [list $x $y]
+    }
+  }
+
+  # Every group complete
+  dict for {group present} $groups {
+    foreach kind $kinds {
+      if {![dict exists $present $kind]} {
+        fail "spare group $group has no $kind"
+      }
+    }
+  }
+  if {[dict size $groups] == 0} {
+    fail "no spare groups"
+  }
+
+  # Spread of each kind
+  foreach kind $kinds {
+    if {![info exists spares($kind)]} {
+      fail "no spare $kind"
+      continue
+    }
+    set farthest 0.0
+    set where {}
+    foreach cell $logic {
+      lassign $cell x y
+      set column [expr {int($x / $bucket)}]
+      set line   [expr {int($y / $bucket)}]
+      set nearest 1e9
+      for {set i -1} {$i <= 1} {incr i} {
+        for {set j -1} {$j <= 1} {incr j} {
+          set key $kind,[expr {$column + $i}],[expr {$line + $j}]
+          if {![info exists spare_buckets($key)]} {
+            continue
+          }
+          foreach spare $spare_buckets($key) {
+            lassign $spare spare_x spare_y
+            set nearest [expr {min($nearest, hypot($x - $spare_x, $y - $spare_y))}]
+          }
+        }
+      }
+      if {$nearest > $farthest} {
+        set farthest $nearest
+        set where [list $x $y]
+      }
+    }
+    set text [expr {$farthest > $bucket ? "over [format %.0f $bucket]" : [format %.1f $farthest]}]
+    if {$farthest > $limit} {
+      fail [format "a cell at (%.0f, %.0f) um lies %s um from the nearest spare %s, over %s um" {*}$where $text $kind $limit]
+    } else {
+      pass [format "spare %-8s within %5.1f um of every cell" $kind $farthest]
+    }
+  }
+  pass "[dict size $groups] spare groups, inputs tied, outputs open"
 }
 
 # =============================================================================

@@ -2,7 +2,7 @@
 # cts.tcl : clock trees, timing repair and detailed placement
 # =============================================================================
 
-set start_db $::env(FLOW_DIR)/stitched.odb
+set start_db $::env(FLOW_DIR)/spared.odb
 set both_modes 1
 source flow/setup.tcl
 

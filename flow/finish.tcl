@@ -69,3 +69,21 @@ foreach scene {func_slow func_fast} {
 }
 report_clock_latency -digits 3                                     > $reports/final_latency.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
+
+# Spare map: every spare cell with its master, place and orientation
+set spare_map [open $reports/spare_map.rpt w]
+puts $spare_map [format "%-22s %-18s %10s %10s %6s" cell master "x (um)" "y (um)" orient]
+set dbu [$block getDbUnitsPerMicron]
+set spares {}
+foreach inst [$block getInsts] {
+  if {[string match "spare_g*" [$inst getName]]} {
+    lappend spares [$inst getName]
+  }
+}
+foreach name [lsort -dictionary $spares] {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  puts $spare_map [format "%-22s %-18s %10.2f %10.2f %6s" $name [[$inst getMaster] getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient]]
+}
+close $spare_map

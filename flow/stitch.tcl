@@ -43,8 +43,12 @@ proc clock_source {net} {
   return $source
 }
 
+# Spare flops, named spare_g*, stay out of the chains
 set flops {}
 foreach inst [$block getInsts] {
+  if {[string match "spare_g*" [$inst getName]]} {
+    continue
+  }
   if {[string match "sg13g2_sdf*" [[$inst getMaster] getName]]} {
     set clock [clock_source [[$inst findITerm CLK] getNet]]
     if {$clock ni {clk_core clk_cfg}} {

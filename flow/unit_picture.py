@@ -41,7 +41,9 @@ GROUPS = [
     ("register port, resets",     0xF060C0),
     ("pass-through",              0x00B8C8),
     ("other",                     0xB4B4B4),
+    ("spare cells",               0x000000),
 ]
+SPARES = "spare cells"
 OTHER = "other"
 
 UNITS = [
@@ -57,6 +59,7 @@ UNITS = [
     ("u_core_reset.",  "register port, resets"),
     ("u_cfg_reset.",   "register port, resets"),
     ("u_passthru.",    "pass-through"),
+    ("spare_g",        "spare cells"),
 ]
 unit_group = {prefix: group for prefix, group in UNITS}
 unit_order = {prefix: rank for rank, (prefix, _) in enumerate(UNITS)}
@@ -313,8 +316,10 @@ def show(layer, colour, dither, line=1):
 show(text_layer, 0x000000, 0)
 show(name_layer, 0x000000, 0)
 show(outline_layer, 0x000000, 1, line=2)
+show(group_layer[SPARES], 0x000000, 0)
 for group, colour in GROUPS:
-    show(group_layer[group], colour, 0)
+    if group != SPARES:
+        show(group_layer[group], colour, 0)
 
 # Height follows the die and legend
 extent = top.dbbox().enlarged(10, 10)
