@@ -30,8 +30,13 @@ $(STITCHED_ODB): $(PLACED_ODB) $(STAMP_DIR)/stitch
 	laypnr -exit flow/stitch.tcl > $(FLOW_DIR)/stitch.log 2>&1 || (tail -20 $(FLOW_DIR)/stitch.log; exit 1)
 	grep -E "^Chain" $(FLOW_DIR)/stitch.log
 
+# Spare groups for metal-only fixes
+$(SPARED_ODB) $(SPARED_DEF) &: $(STITCHED_ODB) $(STAMP_DIR)/spares
+	laypnr -exit flow/spares.tcl > $(FLOW_DIR)/spares.log 2>&1 || (tail -20 $(FLOW_DIR)/spares.log; exit 1)
+	head -10 $(FLOW_DIR)/reports/spares.rpt
+
 # Clock trees, timing repair at both corners and detailed placement
-$(CTS_ODB): $(STITCHED_ODB) $(STAMP_DIR)/cts
+$(CTS_ODB): $(SPARED_ODB) $(STAMP_DIR)/cts
 	laypnr -exit flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || (tail -20 $(FLOW_DIR)/cts.log; exit 1)
 	cat $(FLOW_DIR)/reports/cts_summary.rpt
 
@@ -89,4 +94,5 @@ $(VIEW_DIR)/$(TOP).lef: $(FINAL_ODB) $(FINAL_GDS) $(STAMP_DIR)/views
 	VIEW_CORNER=slow VIEW_MODE=shift VIEW_LIBS="$(VIEW_LIBS_slow)" VIEW_DIR=$(VIEW_DIR) \
 	laypnr -exit flow/views.tcl > $(VIEW_DIR)/shift.log 2>&1 || { tail -20 $(VIEW_DIR)/shift.log; exit 1; }
 	cp $(FINAL_GDS) $(VIEW_DIR)/$(TOP).gds
+	cp $(FLOW_DIR)/reports/spare_map.rpt $(VIEW_DIR)/$(TOP)_spares.rpt
 	ls $(VIEW_DIR)
