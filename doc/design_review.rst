@@ -17,6 +17,11 @@ O1 to O5 on the revision A text that the cases ran through. The failing
 cases of F1 to F4, F7 and O1 were run on the reference model, and the
 figures in the table are its figures.
 
+After release 1.0 the plan added spare cells to both revisions for
+metal-only fixes, and a metal-only change of TOL's reset value as a
+revision B1. That plan was reviewed against the released project. Section 5
+lists its findings P1 to P4.
+
 2. Findings
 ===========
 
@@ -174,3 +179,37 @@ The plan left some behaviour open. The specification settles it as follows.
   the other side's level is low (section 5.1).
 - A core reset during a table write may leave that word undefined, and the
   write is not acknowledged (section 6.1).
+
+5. ECO readiness of both revisions
+==================================
+
+The findings on the plan for spare cells and later metal-only fixes, their
+severity, the fix and the covering test or run are listed in the following
+table.
+
+====  ========================================  ==============  ========================================  ==================================================
+Id    Failing case                              Severity        Fix                                       Covered by
+====  ========================================  ==============  ========================================  ==================================================
+P1    make signoff at the Makefile's default    high            Synthesis and every layout stage run at   run r16: the base-layer check fails on a layout
+      of 4 threads rebuilds a layout that                       8 threads, set in their scripts. Each     with one cell moved by one site; run r17: both
+      differs from the one released at 8, and                   revision's released base layers are kept  rebuilt layouts match their digests; CI compares
+      the frozen check still passes, because                    as a committed digest, and make signoff   revision A's rebuild with its digest
+      both of its sides are the rebuild.                        compares every rebuild with it.
+P2    A revision B1 with TOL's reset value      high            Revision B1 is dropped. No function       locked testbench of both revisions, unchanged;
+      raised to 64 LSB converges where A and B                  changes. TOL's reset value stays          integration notes, sections 7 and 10
+      alternate, and changes lout_data,                         0x000010, the integration notes keep the
+      NCSTEPS and ITERS against the                             advice to write at least 64 LSB, and a
+      specification, with ID unchanged.                         later change of function needs a request
+                                                                and a new revision code in ID.
+P3    Spare scan flops inserted before          medium          Spares are placed after stitching and     scan flush of both revisions in runs r16 and r17,
+      stitching stop the stitcher, whose                        before the clock tree. The stitcher       which fails on a spare flop in a chain or with an
+      clock trace ends at a tie, or join the                    skips them by name, and the scan flush    untied scan input; floorplan check of the spares
+      chains with their scan inputs                             checks that every other scan flop is in
+      overwritten.                                              one chain and no spare flop in any.
+P4    A later ECO built through the ordinary    medium          The integration notes give the rule: its  not exercised, since no ECO has been made
+      stage rules lays the design out afresh,                   own make rule from the routed database of
+      and its checks read stage files that it                   its start, its own sign-off
+      never writes.                                             configuration with [frozen] base_layers,
+                                                                pins, pin_order and outline, and its own
+                                                                checks on its final layout and netlist.
+====  ========================================  ==============  ========================================  ==================================================

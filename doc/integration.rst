@@ -127,7 +127,8 @@ block's Metal5 stripes already join the SRAMs' supply pins.
 Eight chains run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 are
 clocked by ``clk_core`` and chain 7 by ``clk_cfg``. In shift mode
 ``test_mode`` and ``scan_en`` are 1 and both clocks run at 20 MHz. The
-chains' order and lengths come with the netlist as a report.
+chains' order and lengths come with the netlist as a report. The spare flops
+(section 10) are in no chain, and their scan inputs are tied low.
 
 7. Convergence tolerance
 ========================
@@ -179,3 +180,45 @@ The LEF gives the antenna gate and diffusion areas of each signal pin, so
 that the chip's router can check the antenna ratio of every net that
 crosses the block's edge. The unread inputs (``cfg_addr[1:0]`` and
 ``lin_data[95:72]``) carry none.
+
+10. Spare cells and metal-only fixes
+====================================
+
+Both revisions carry 84 to 86 groups of spare cells, spread so that every
+standard cell lies within 115 um of a spare of each kind (section 13 of the
+specification). Every spare cell is named ``spare_gNN_KIND``. The spare map
+of each revision, with every spare cell's master, place and orientation, is
+written by the flow to ``build/flow/reports/spare_map.rpt`` and
+``build/revb/flow/reports/spare_map.rpt``, and ``make views`` copies it into
+the views as ``nlsolver_spares.rpt``.
+
+The released base layers of each revision are kept as a digest of every
+cell's name, master, place and orientation, fill included, in
+``checks/base_layers/nlsolver.txt`` and ``checks/base_layers/nlsolver-revb.txt``.
+The digests are written by ``checks/base_layers.py``. Synthesis and every
+layout stage run at a fixed count of 8 threads, so ``make`` rebuilds the
+released layout exactly on any machine, and ``make check-base-layers`` and
+``make revb-check-base-layers`` compare a rebuild with the digest. They
+fail on any difference, and on a missing or unreadable input.
+
+A metal-only fix of a released revision is built as follows:
+
+1. Rebuild the revision with ``make gds`` (or ``make revb-gds``) and run its
+   base-layer check. The fix may start only from a rebuild that passes.
+2. Write the fix as a script of its own on the routed database of that
+   start (``final.odb``), with its own make rule and build folder. It must
+   not go through the ordinary stage rules, which would lay the design out
+   afresh from synthesis. The script reconnects spare cells and routes the
+   touched nets incrementally, and writes its own final database, DEF,
+   netlist and GDS.
+3. Give the fix its own sign-off configuration with the same limits and a
+   ``[frozen]`` table whose start is the released final layout, keeping
+   ``base_layers``, ``pins``, ``pin_order`` and ``outline``.
+4. Run the own checks on the fix's final layout and netlist: the scan flush
+   on its final netlist with the start's chain report, the floorplan target
+   check, the port skew check, and the base-layer check against the
+   released digest, which must still pass.
+5. Any change of function needs a request or a failing case that the host
+   cannot avoid, and a new revision code in the revision field of ID.
+
+No such fix has been made. The rule above has not been exercised.

@@ -967,3 +967,136 @@ more flagged steps. These cases, the pivot failure that recurs under an
 alternating drive (section 12.2), and the cost of the limiter on the
 customer's own arrester and saturation models are points for the
 customer's validation of revision B.
+
+13. Spare cells
+===============
+
+Both revisions carry groups of spare cells in their base layers, so that a
+late fix can be made in metal only. The spares take no part in the function
+and are not scanned. They are placed by the flow after scan stitching and
+before the clock tree, and every spare cell is named ``spare_gNN_KIND``,
+which the stitcher, the scan flush and the floorplan target check use to
+find them.
+
+13.1 Groups
+-----------
+
+Each group holds one cell of each kind in the following table, 14 cells in
+all, and takes 62.4 um of row, 236 um2. The cells stand in four neighbouring
+rows about 17 um wide: the two flops in one row each, the gates and ties in
+the other two.
+
+===========  =================  ====================================================
+Kind         Cell               Pins
+===========  =================  ====================================================
+inv          sg13g2_inv_1       A tied low, Y open
+nand2        sg13g2_nand2_1     A, B tied low, Y open
+nor2         sg13g2_nor2_1      A, B tied low, Y open
+aoi21        sg13g2_a21oi_1     A1, A2, B1 tied low, Y open
+oai21        sg13g2_o21ai_1     A1, A2, B1 tied low, Y open
+mux2         sg13g2_mux2_1      A0, A1, S tied low, X open
+xor2         sg13g2_xor2_1      A, B tied low, X open
+buf          sg13g2_buf_2       A tied low, X open
+dffr         sg13g2_sdfrbpq_1   D, SCD, SCE tied low, RESET_B tied high, CLK on
+                                ``clk_core``, Q open
+dffrs        sg13g2_sdfbbp_1    D, SCD, SCE tied low, RESET_B and SET_B tied high,
+                                CLK on ``clk_core``, Q and Q_N open
+tie_low0..2  sg13g2_tielo       drive the 23 low inputs, at most 8 each
+tie_high     sg13g2_tiehi       drives the 3 high inputs
+===========  =================  ====================================================
+
+The gates, the ties and the tie nets are dont_touch, so that no repair
+resizes, buffers or removes them. The flops are left free, because the
+clock tree builder must connect their clock pins. A fix takes a tie cell's
+constant from the group's own tie nets.
+
+13.2 Spread
+-----------
+
+The rows are divided into 10 um tiles, 14,122 of them in the outline. Every
+tile must lie within 100 um of a group centre. Tiles within 20 um of a
+register of the lanes' multiply-accumulate units or reciprocal, of the
+sequencer, or of the register port, about half of them, must lie within
+95 um, since late fixes are most likely there. Groups are placed on a
+hexagonal lattice of 173 um by 150 um, which covers 100 um, with the phase
+on a 20 um grid that needs the fewest groups. Each lattice point moves to
+the nearest row tile, and each tile left out of reach, at the macro edges,
+in the channels and in the dense tiles, gets a group of its own. Groups
+inside the link and pass-through regions join those regions. After the
+placement is legalized, a tile more than 10 um beyond its radius from every
+group gets a further group, and the placement is legalized again.
+
+A cell lies up to 7 um from its tile's centre and a group's cell up to about
+9 um from the group's centre, so the distance from any standard cell to the
+nearest spare of each kind is held at 115 um or less by the floorplan target
+check.
+
+The lower bound on the count is set by the row area. A hexagonal lattice
+covers 2.6 r2 a group at radius r, so 1.41 mm2 of rows at 100 um needs at
+least 54 groups, 1.6% of the cell area. The macros cut the rows into bands
+and strips whose edges need groups of their own, which brings the count to
+about 75 at a uniform 100 um and to 86 with the dense tiles. The budget of about 1 to 2% of the cell area is therefore exceeded
+by about half a point in both revisions (section 13.4).
+
+13.3 Clock of the spare flops
+-----------------------------
+
+Both spare flops of every group hang on the ungated ``clk_core`` tree as
+leaves of their own. The tree builder balances them with the other sinks,
+so a fix that needs a register finds one whose clock is already timed. An
+enable is built with the group's MUX2 in front of D, and a reset by
+connecting RESET_B to the released core reset net. The cost is the clock
+power of 172 flops and their leaf buffers, which is paid every cycle. In
+run r16 the workload of revision A drew 1.09 mW in the spare flops and
+0.63 mW more in the clock tree than in run r14 without spares, 1.7 mW of
+the block's 23.0 mW at the typical corner. Flops with a tied clock would cost nothing until used, but a
+fix would then join a clock pin to a leaf net in metal without balancing,
+and the leaf's other sinks and the new register would lose hold margin
+that no repair could restore after tapeout. A leaf buffer drives up to 8
+sinks, the library's fanout limit, so such a fix would also need a spare
+buffer as a new leaf. Power is not a target of the block, and a fix that
+cannot be timed costs a base-layer revision, so the flops are clocked.
+
+13.4 Area and utilization
+-------------------------
+
+The spares of both revisions are listed in the following table. Utilization
+is given on the basis of section 11.2, at the floorplan, and for the placed
+design. The figures come from run r16.
+
+===============================  =================  =================
+Figure                           Revision A         Revision B
+===============================  =================  =================
+groups                           86                 84
+spare cells                      1,204              1,176
+spare area                       20,285 um2         19,813 um2
+share of the placed cell area    2.46%              2.24%
+utilization at the floorplan     50.9%, 52.2%       55.0%, 56.3%
+without and with spares
+utilization of the placed        52.8%, 54.1%       56.7%, 58.0%
+design without and with spares
+farthest cell from a spare       112.4 um (aoi21)   see run r16
+===============================  =================  =================
+
+13.5 Fixes served
+-----------------
+
+A fix is served if its logic fits the spares within reach of the cells that
+it changes, and its wires fit the free tracks of Metal2 to Metal5. The
+following fixes are served:
+
+- a changed or added gate term in a data or control path, such as an
+  inverted condition, an added AND, OR or XOR term, or a changed select;
+- a new register bit on ``clk_core``, with an enable through MUX2
+  recirculation and a reset through RESET_B;
+- a buffer on a long or slow net, or a delayed copy of a signal for hold.
+
+The following fixes are not served:
+
+- a new register bit behind a clock gate, or on ``clk_cfg``, since the
+  spare flops hang on the ungated ``clk_core`` tree, and moving a clock pin
+  to another leaf would upset that leaf's balance;
+- a change that needs more cells than the groups within about 115 um hold,
+  for example a new adder bit or a new comparator;
+- a change of an SRAM, a port, a pin or the scan chains. A spare flop that
+  takes a function stays outside the chains, so its bit is not scan-tested.
