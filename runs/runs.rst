@@ -27,6 +27,8 @@ r14  22a203b      3      signed off  +0.609    0         +0.044     0         0 
 r14  22a203b B    3      signed off  +0.609    0         +0.055     0 [8]     0    931,431      59,284 [5]  r14_clean_checkout_both.rst
 r15  22a203b      3      release     +0.609    0         +0.044     0         0    867,915      55,145 [5]  r15_release.rst
 r15  22a203b B    3      release     +0.609    0         +0.055     0 [8]     0    931,431      59,284 [5]  r15_release.rst
+r16  9412197      3      record [9]  +0.286    0         +0.045     1 [6]     0    886,777      56,362 [5]  r16_spare_cells.rst
+r16  9412197 B    3      partial     +0.701    0         +0.026     0 [8]     -    951,889      60,333 [5]  r16_spare_cells.rst
 ===  ===========  =====  ==========  ========  ========  =========  ========  ===  ===========  ==========  ==========================
 
 [1] overflowed gcell edges of a trial global route outside the flow, 109 of
@@ -40,7 +42,8 @@ typical and fast corners of sign-off. [7] trial x12 of the record, with the
 scripts of that commit before they were committed; its timing is the
 route stage's estimate. [8] at the route that detailed routing starts
 from; the first global route left one edge one track over. "B" marks
-revision B; every other run is revision A.
+revision B; every other run is revision A. [9] whole sign-off that failed
+only on the record of figures, which was then renewed.
 
 2. Other checks
 ===============
@@ -58,3 +61,7 @@ revision B; every other run is revision A.
   and passed from r11 on (``r11_route_overflow_port_skew.rst``).
 - The kit's density rules, run alone on r12's GDS, failed without fill
   (``r12_revision_a_signoff.rst``).
+- The base-layer check failed on a layout with one cell moved by one site,
+  the floorplan target check with spares failed on a layout with one spare
+  group removed, and the scan netlist step failed with a spare flop in a
+  chain (``r16_spare_cells.rst``).

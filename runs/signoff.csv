@@ -1,31 +1,31 @@
 name,figure,value
 nlsolver,bench_iter_cycles,69
 nlsolver,bench_step_cycles,201
-nlsolver,cell_area_um2,867915
+nlsolver,cell_area_um2,886777
 nlsolver,core_area_um2,2.06504e+06
 nlsolver,die_area_um2,2.13206e+06
 nlsolver,excepted_endpoints,1845
 nlsolver,exceptions,17
-nlsolver,hold_slack_ns,0.043682
+nlsolver,hold_slack_ns,0.044811
 nlsolver,max_delays_ns,77.35
 nlsolver,period_ns,7.35
-nlsolver,power_mw,21.4178
-nlsolver,setup_slack_ns,0.608809
+nlsolver,power_mw,23.0377
+nlsolver,setup_slack_ns,0.285822
 nlsolver,synth_cells,47674
 nlsolver,timed_endpoints,30840
-nlsolver,wire_length_um,3.77819e+06
+nlsolver,wire_length_um,3.91437e+06
 nlsolver-revb,bench_iter_cycles,69
 nlsolver-revb,bench_step_cycles,201
-nlsolver-revb,cell_area_um2,931431
+nlsolver-revb,cell_area_um2,951889
 nlsolver-revb,core_area_um2,2.06504e+06
 nlsolver-revb,die_area_um2,2.13206e+06
 nlsolver-revb,excepted_endpoints,1900
 nlsolver-revb,exceptions,17
-nlsolver-revb,hold_slack_ns,0.054663
+nlsolver-revb,hold_slack_ns,0.025502
 nlsolver-revb,max_delays_ns,77.35
 nlsolver-revb,period_ns,7.35
-nlsolver-revb,power_mw,22.6765
-nlsolver-revb,setup_slack_ns,0.60921
+nlsolver-revb,power_mw,23.9071
+nlsolver-revb,setup_slack_ns,0.701243
 nlsolver-revb,synth_cells,51471
 nlsolver-revb,timed_endpoints,33002
-nlsolver-revb,wire_length_um,3.98555e+06
+nlsolver-revb,wire_length_um,3.96093e+06
