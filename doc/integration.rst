@@ -163,17 +163,17 @@ parasitics to rounding.
 The Liberty views give the clock insertion delay inside the block as its
 shortest and longest clock-tree path. The chip's clock tree must allow for
 it at each clock pin. The following table gives both paths for a clock
-edge of zero transition, read from the views of run r14.
+edge of zero transition, read from the views of run r17.
 
 =======  ==========  =====================  =====================
 Corner   Clock       Revision A (ns)        Revision B (ns)
 =======  ==========  =====================  =====================
-slow     clk_core    0.688 to 0.893         0.646 to 0.906
-slow     clk_cfg     0.342 to 0.479         0.342 to 0.479
-typical  clk_core    0.436 to 0.570         0.412 to 0.576
-typical  clk_cfg     0.218 to 0.306         0.218 to 0.306
-fast     clk_core    0.301 to 0.390         0.285 to 0.394
-fast     clk_cfg     0.149 to 0.209         0.149 to 0.209
+slow     clk_core    0.695 to 0.915         0.777 to 0.996
+slow     clk_cfg     0.326 to 0.479         0.393 to 0.481
+typical  clk_core    0.442 to 0.583         0.495 to 0.634
+typical  clk_cfg     0.207 to 0.306         0.250 to 0.308
+fast     clk_core    0.303 to 0.398         0.340 to 0.434
+fast     clk_cfg     0.142 to 0.209         0.174 to 0.211
 =======  ==========  =====================  =====================
 
 The LEF gives the antenna gate and diffusion areas of each signal pin, so

@@ -1062,7 +1062,8 @@ cannot be timed costs a base-layer revision, so the flops are clocked.
 
 The spares of both revisions are listed in the following table. Utilization
 is given on the basis of section 11.2, at the floorplan, and for the placed
-design. The figures come from run r16.
+design. The figures come from run r16, and run r17 rebuilt the same
+layouts.
 
 ===============================  =================  =================
 Figure                           Revision A         Revision B
@@ -1075,7 +1076,7 @@ utilization at the floorplan     50.9%, 52.2%       55.0%, 56.3%
 without and with spares
 utilization of the placed        52.8%, 54.1%       56.7%, 58.0%
 design without and with spares
-farthest cell from a spare       112.4 um (aoi21)   see run r16
+farthest cell from a spare       112.4 um (AOI21)   112.8 um (NAND2)
 ===============================  =================  =================
 
 13.5 Fixes served

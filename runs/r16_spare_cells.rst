@@ -25,6 +25,10 @@ sweep from the west edge, best candidate per tile       102     2.92%
 hexagonal lattice, best of 54 phases, then repairs      86      2.46%
 ======================================================  ======  ==========
 
+A trial of the lattice outside the flow, on run r14's stitched layout and
+before legalization, needed 75 groups with every tile at 100 um and 84
+with the dense tiles at 95 um, so the denser spread costs about 10 groups.
+
 The greedy cover left slivers at the macro edges that each took a group.
 The lattice covers the open rows at the density that 100 um needs and
 leaves only the edges to the repairs. Its first placement showed three
@@ -58,7 +62,7 @@ Figure                              A, r14          A, r16          B, r14      
 ==================================  ==============  ==============  ==============  ==============
 spare groups and cells              none            86, 1,204       none            84, 1,176
 cells after synthesis               47,674          47,674          51,471          51,471
-cells after routing                 55,145          56,362          59,284          60,333
+cells after routing                 55,145          56,354          59,284          60,325
 standard-cell area, final           867,915 um2     886,777 um2     931,431 um2     951,889 um2
 utilization at the floorplan        50.9%           50.9%, 52.2%    55.0%           55.0%, 56.3%
 without and with spares
@@ -88,11 +92,16 @@ whose cell area, power, setup slack and wire length had moved beyond 2% of
 Every other check passed. The figures were renewed with ``--record`` on
 the same database, so run r17 compares against them.
 
-Setup slack fell from +0.609 ns to +0.286 ns. The worst path is the same
-loop as before, in lane 1's reciprocal (``operand_a_q[16]`` to
-``operand_a_q[18]``), but its launch flop now sits on a clock leaf 0.135 ns
-later than its capture flop's. The tree builder clusters the leaves anew
-with the 172 spare flops among the sinks. The loop itself is unchanged.
+Setup slack fell from +0.609 ns to +0.286 ns. In r14 the worst path ran
+from ``u_link_tx.lout_valid`` into the link-out register, and the
+reciprocal loops had +0.78 ns. Now the worst path is lane 1's reciprocal
+loop (``operand_a_q[16]`` to ``operand_a_q[18]``). Its launch and capture
+clocks come through the same clock gate and differ by 0.014 ns at their
+leaves, but its data path takes 6.46 ns at the slow corner, against 5.92 ns
+for the worst reciprocal path of r14. The spares stand closest together
+among the lanes' arithmetic, and the legalization that makes room for
+them moves the loop's cells. This was not traced cell by cell. Timing
+repair after the tree does not act on a path with positive slack.
 
 Revision A's first global route left 8 tracks over on 6 gcell edges, the
 tightest at (893, 518) to (922, 547) um in the middle band, where the

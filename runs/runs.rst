@@ -27,8 +27,10 @@ r14  22a203b      3      signed off  +0.609    0         +0.044     0         0 
 r14  22a203b B    3      signed off  +0.609    0         +0.055     0 [8]     0    931,431      59,284 [5]  r14_clean_checkout_both.rst
 r15  22a203b      3      release     +0.609    0         +0.044     0         0    867,915      55,145 [5]  r15_release.rst
 r15  22a203b B    3      release     +0.609    0         +0.055     0 [8]     0    931,431      59,284 [5]  r15_release.rst
-r16  9412197      3      record [9]  +0.286    0         +0.045     1 [6]     0    886,777      56,362 [5]  r16_spare_cells.rst
-r16  9412197 B    3      partial     +0.701    0         +0.026     0 [8]     -    951,889      60,333 [5]  r16_spare_cells.rst
+r16  9412197      3      record [9]  +0.286    0         +0.045     1 [6]     0    886,777      56,354 [5]  r16_spare_cells.rst
+r16  9412197 B    3      partial     +0.701    0         +0.026     0 [8]     -    951,889      60,325 [5]  r16_spare_cells.rst
+r17  2d9fdb7      3      signed off  +0.286    0         +0.045     1 [6]     0    886,777      56,354 [5]  r17_release_1_1.rst
+r17  2d9fdb7 B    3      signed off  +0.701    0         +0.026     0 [8]     0    951,889      60,325 [5]  r17_release_1_1.rst
 ===  ===========  =====  ==========  ========  ========  =========  ========  ===  ===========  ==========  ==========================
 
 [1] overflowed gcell edges of a trial global route outside the flow, 109 of
