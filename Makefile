@@ -83,6 +83,9 @@ BENCH_DIR     := $(BUILD)/tb
 FLOORPLAN_TCL ?= flow/floorplan.tcl
 FROZEN_DEF    ?=
 FLOW_SCRIPTS  := flow/setup.tcl $(FLOORPLAN_TCL) flow/macros.tcl flow/regions.tcl flow/pdn.tcl flow/scan.tcl
+# Edits of one level to the placed spares and to the built clock tree
+SPARES_HOOK   ?=
+CTS_HOOK      ?=
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
 # =============================================================================
@@ -94,47 +97,52 @@ SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 # checksums of a stage's inputs and takes a new date only when they change.
 STAMP_DIR := $(BUILD)/stamps
 
+# The stamps are checked on every run, so that a stage whose list of inputs
+# changes, as between levels, is redone too.
 define stamp
 	@mkdir -p $(STAMP_DIR)
-	@new=$@.$$$$; sha256sum $^ > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+	@new=$@.$$$$; sha256sum $(filter-out FORCE,$^) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
-$(STAMP_DIR)/synth: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
+.PHONY: FORCE
+FORCE:
+
+$(STAMP_DIR)/synth: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl FORCE
 	$(stamp)
 
-$(STAMP_DIR)/floorplan: $(FLOW_SCRIPTS) $(SDC_FUNC) $(FROZEN_DEF)
+$(STAMP_DIR)/floorplan: $(FLOW_SCRIPTS) $(SDC_FUNC) $(FROZEN_DEF) FORCE
 	$(stamp)
 
-$(STAMP_DIR)/place: flow/place.tcl
+$(STAMP_DIR)/place: flow/place.tcl FORCE
 	$(stamp)
 
-$(STAMP_DIR)/stitch: flow/stitch.tcl
+$(STAMP_DIR)/stitch: flow/stitch.tcl FORCE
 	$(stamp)
 
-$(STAMP_DIR)/spares: flow/spares.tcl
+$(STAMP_DIR)/spares: flow/spares.tcl $(SPARES_HOOK) FORCE
 	$(stamp)
 
-$(STAMP_DIR)/cts: flow/cts.tcl flow/port_clock.tcl $(SDC_SHIFT)
+$(STAMP_DIR)/cts: flow/cts.tcl flow/port_clock.tcl $(SDC_SHIFT) $(CTS_HOOK) FORCE
 	$(stamp)
 
-$(STAMP_DIR)/route: flow/route.tcl
+$(STAMP_DIR)/route: flow/route.tcl FORCE
 	$(stamp)
 
-$(STAMP_DIR)/finish: flow/finish.tcl
+$(STAMP_DIR)/finish: flow/finish.tcl FORCE
 	$(stamp)
 
-$(STAMP_DIR)/gds: flow/stream.py
+$(STAMP_DIR)/gds: flow/stream.py FORCE
 	$(stamp)
 
-$(STAMP_DIR)/views: flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT)
+$(STAMP_DIR)/views: flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
 	$(stamp)
 
 export TOP THREADS RTL_FILES TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RC_TCL RCX_RULES DONT_USE SYNTH_DONT_USE
-export SDC_FUNC SDC_SHIFT SDC_DIR SYNTH_DIR SYNTH_NETLIST FLOW_DIR FLOORPLAN_TCL FROZEN_DEF
+export SDC_FUNC SDC_SHIFT SDC_DIR SYNTH_DIR SYNTH_NETLIST FLOW_DIR FLOORPLAN_TCL FROZEN_DEF SPARES_HOOK CTS_HOOK
 
 .PHONY: all synth floorplan place stitch spares cts route finish gds equivalence early clean cases model-test \
         check-floorplan check-spares signoff-ci ci picture picture-final picture-congestion picture-units signoff signoff-one views \
-        revb-sources revb-model-test
+        revb-sources revb-model-test revb150-sources revb150-model-test
 
 all: place
 
@@ -240,6 +248,7 @@ signoff:
 	status=0; \
 	$(MAKE) signoff-one || status=1; \
 	$(MAKE) revb-signoff-one || status=1; \
+	$(MAKE) revb150-signoff-one || status=1; \
 	exit $$status
 
 # One revision: whole sign-off of its configuration, own checks and views
@@ -272,10 +281,11 @@ signoff-ci:
 # Revision B's flow reads revision A's final layout, so CI takes revision A
 # to its final DEF, and checks its spares and base layers on the way
 ci: model-test signoff-ci place check-floorplan equivalence early finish check-spares check-base-layers \
-    revb-model-test revb-signoff-ci revb-place revb-check-floorplan revb-equivalence revb-early
+    revb-model-test revb-signoff-ci revb-place revb-check-floorplan revb-equivalence revb-early \
+    revb150-model-test revb150-signoff-ci
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(EQUIV_DIR) $(EARLY_DIR) $(REVB)
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(EQUIV_DIR) $(EARLY_DIR) $(REVB) $(REVB150)
 
 # =============================================================================
 # Revision B
@@ -291,14 +301,19 @@ FROZEN_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.txt tb/models/*.v mode
 
 revb-sources: $(REVB_SRC)/patched
 
-$(REVB_SRC)/patched: $(ECO_PATCHES) $(FROZEN_SOURCES)
-	rm -rf $(REVB_SRC)
-	mkdir -p $(REVB_SRC)
-	cp -r rtl tb model tests $(REVB_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -d $(REVB_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+# A copy of some source folders with patches applied: folder, sources, patches
+define patched_copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r $(2) $(1)/
+	for patch in $(3); do \
+	  patch -d $(1) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
 	done
-	touch $@
+	touch $(1)/patched
+endef
+
+$(REVB_SRC)/patched: $(ECO_PATCHES) $(FROZEN_SOURCES)
+	$(call patched_copy,$(REVB_SRC),rtl tb model tests,$(ECO_PATCHES))
 
 revb-model-test: $(REVB_SRC)/patched
 	cd $(REVB_SRC) && python3 -m pytest -q model/test_model.py
@@ -314,6 +329,43 @@ revb-%: $(REVB_SRC)/patched
 	  FLOORPLAN_TCL=eco/floorplan.tcl FROZEN_DEF=$(FINAL_DEF) SIGNOFF_CONFIG=signoff/$(TOP)_revb.toml \
 	  BASE_LAYERS_DIGEST=checks/base_layers/$(TOP)-revb.txt \
 	  CHECK_UTIL_MAX=$(REVB_UTIL_MAX)
+
+# =============================================================================
+# Speed grade of revision B at 150 MHz
+# =============================================================================
+
+# The grade is revision B with clk_core at 6.666 ns. Its own patches in eco/
+# go onto a copy of revision B's patched sources and of the constraints, and
+# any target runs on it as revb150-TARGET, in build/revb150, inside revision
+# B's outline and pins.
+REVB150         := $(BUILD)/revb150
+REVB150_SRC     := $(REVB150)/src
+REVB150_PATCHES := eco/revb150_constraints.patch
+REVB_FINAL_DEF  := $(REVB)/flow/final.def
+
+revb150-sources: $(REVB150_SRC)/patched
+
+$(REVB150_SRC)/patched: $(REVB_SRC)/patched $(REVB150_PATCHES) constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc
+	$(call patched_copy,$(REVB150_SRC),$(addprefix $(REVB_SRC)/,rtl tb model tests) constraints,$(REVB150_PATCHES))
+
+revb150-model-test: $(REVB150_SRC)/patched
+	cd $(REVB150_SRC) && python3 -m pytest -q model/test_model.py
+
+# Revision B's final layout, which gives the grade its outline and pins; its
+# stages are redone only where their inputs' content changed
+$(REVB_FINAL_DEF): $(FINAL_DEF) $(REVB_SRC)/patched
+	$(MAKE) revb-finish
+
+$(addprefix revb150-,$(REVB_LAYOUT)): $(REVB_FINAL_DEF)
+
+revb150-%: $(REVB150_SRC)/patched
+	$(MAKE) $* BUILD=$(REVB150) RTL_DIR=$(REVB150_SRC)/rtl TB_DIR=$(REVB150_SRC)/tb \
+	  SDC_FUNC=$(REVB150_SRC)/constraints/$(TOP)_func.sdc SDC_SHIFT=$(REVB150_SRC)/constraints/$(TOP)_shift.sdc \
+	  FLOORPLAN_TCL=eco/floorplan.tcl SPARES_HOOK=eco/revb150_spares.tcl CTS_HOOK=eco/revb150_sram_clock.tcl \
+	  PICTURE_LEVEL="revision B at 150 MHz" \
+	  FROZEN_DEF=$(REVB_FINAL_DEF) SIGNOFF_CONFIG=signoff/$(TOP)_revb_150.toml \
+	  BASE_LAYERS_DIGEST=checks/base_layers/$(TOP)-revb-150.txt \
+	  CHECK_UTIL_MAX=$(REVB_UTIL_MAX) BENCH_PERIOD=6.666
 
 include tools/flow.mk
 include tools/sim.mk

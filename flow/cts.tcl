@@ -34,6 +34,11 @@ check_placement
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -max_sink_slew 0.15
 detailed_placement
 
+# Edits of one level to the built tree
+if {[info exists ::env(CTS_HOOK)] && $::env(CTS_HOOK) ne ""} {
+  source $::env(CTS_HOOK)
+}
+
 # Port budgets now count from the mean clock arrival at the registers
 set ::clock_tree_built 1
 read_sdc -mode func  $::env(SDC_FUNC)

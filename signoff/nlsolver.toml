@@ -9,3 +9,13 @@ design  = "design.json"
 synth = "build/synth/nlsolver.v"
 def   = "build/flow/final.def"
 gds   = "build/flow/nlsolver.gds"
+
+# Modes ------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/nlsolver_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/nlsolver_shift.sdc"]

@@ -1,16 +1,6 @@
 # =============================================================================
-# nlsolver_common.toml : sign-off settings shared by both revisions
+# nlsolver_common.toml : sign-off settings shared by every level
 # =============================================================================
-
-# Modes ------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/nlsolver_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/nlsolver_shift.sdc"]
 
 # Macros -----------------------------------------------------------------------
 

@@ -11,6 +11,16 @@ synth = "build/revb/synth/nlsolver.v"
 def   = "build/revb/flow/final.def"
 gds   = "build/revb/flow/nlsolver.gds"
 
+# Modes ------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/nlsolver_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/nlsolver_shift.sdc"]
+
 # Frozen outline ----------------------------------------------------------------
 
 [frozen]
