@@ -8,20 +8,8 @@ import sys
 from collections import Counter, defaultdict
 
 import klayout.db as db
-import klayout.lay as lay
 
-
-def fail(message):
-    sys.exit(f"unit_picture: {message}")
-
-
-def read_text(path):
-    try:
-        with open(path) as handle:
-            return handle.read()
-    except OSError as error:
-        fail(f"cannot read {path}: {error.strerror}")
-
+from picture_parts import fail, lettering, macro_title, new_view, placed_box, read_sizes, read_text, save, show
 
 if len(sys.argv) != 3:
     fail("usage: unit_picture.py PLACED.def OUT.png")
@@ -80,18 +68,6 @@ for variable in ("CELL_LEF", "MACRO_LEFS"):
         fail(f"{variable} is not set")
 
 
-def read_sizes(path):
-    sizes = {}
-    macro = None
-    for line in read_text(path).splitlines():
-        words = line.split()
-        if len(words) >= 2 and words[0] == "MACRO":
-            macro = words[1]
-        elif len(words) >= 4 and words[0] == "SIZE" and macro and macro not in sizes:
-            sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
-
-
 cell_sizes = read_sizes(os.environ["CELL_LEF"])
 macro_sizes = {}
 for path in os.environ["MACRO_LEFS"].split():
@@ -137,11 +113,7 @@ for statement in section("COMPONENTS"):
         unplaced += 1
         table[name] = (model, None)
         continue
-    x, y, orient = int(place.group(1)), int(place.group(2)), place.group(3)
-    along, across = round(size[0] * scale), round(size[1] * scale)
-    if orient in ("E", "W", "FE", "FW"):
-        along, across = across, along
-    table[name] = (model, db.Box(x, y, x + along, y + across))
+    table[name] = (model, placed_box(int(place.group(1)), int(place.group(2)), place.group(3), size, scale))
 if not cells:
     fail(f"{definition} has no standard cells in COMPONENTS")
 
@@ -228,19 +200,6 @@ for name, (model, box) in cells.items():
         top.shapes(group_layer[group_of(name)]).insert(box)
 top.shapes(outline_layer).insert(die)
 
-font = db.TextGenerator.default_generator()
-font_height = font.height() * font.dbu()
-char_pitch = font.width() * font.dbu()
-
-
-# Titles as polygons, so that they scale with the picture; sizes in microns
-def lettering(string, height, limit=None):
-    magnify = height / font_height
-    if limit:
-        magnify = min(magnify, limit / (char_pitch * len(string)))
-    return font.text(string, layout.dbu, magnify)
-
-
 # Microns a pixel, for the bitmap text below the titles
 micron_pixel = (die.width() / scale + 20) / width
 
@@ -249,19 +208,8 @@ for name, (model, box) in sorted(macros.items()):
     if not box:
         continue
     top.shapes(outline_layer).insert(box)
-    lane = re.match(r"g_lane\[(\d+)\]\..*u_(\w+)\.u_macro$", name)
-    bank = re.match(r"u_thev_store\.g_bank\[(\d+)\]", name)
-    if lane:
-        title = f"lane {lane.group(1)} {lane.group(2)} table"
-    elif bank:
-        title = f"Thevenin bank {bank.group(1)}"
-    else:
-        title = name
-    geometry = re.search(r"(\d+x\d+)", model)
-    if geometry:
-        title += f" {geometry.group(1)}"
     left = box.left + 8 * scale
-    words = lettering(title, 26, box.width() / scale - 16)
+    words = lettering(macro_title(name, model), 26, layout.dbu, box.width() / scale - 16)
     top.shapes(text_layer).insert(words.moved(left, box.top - 8 * scale - words.bbox().top))
 
     # Name in two lines of bitmap text, which keeps its lower case. The font
@@ -284,7 +232,7 @@ swatch = 34 * scale
 gap = 16 * scale
 x, y = die.left, die.bottom - gap - swatch
 for group, colour in GROUPS + [("SRAM macro", None)]:
-    words = lettering(group, 30)
+    words = lettering(group, 30, layout.dbu)
     if x + swatch + gap + words.bbox().right > die.right:
         x, y = die.left, y - swatch - gap
     square = db.Box(x, y, x + swatch, y + swatch)
@@ -292,41 +240,15 @@ for group, colour in GROUPS + [("SRAM macro", None)]:
     top.shapes(text_layer).insert(words.moved(x + swatch + gap // 2, y + 4 * scale))
     x += swatch + gap // 2 + words.bbox().right + 3 * gap
 
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("grid-show-ruler", "false")
-view.set_config("default-font-size", "1")
-index = view.show_layout(layout, True)
-
-# Replace the default hatched layer list by one solid colour a group
-view.clear_layers()
-
-
-def show(layer, colour, dither, line=1):
-    properties = lay.LayerPropertiesNode()
-    properties.source = f"{layout.get_info(layer).layer}/0@{index + 1}"
-    properties.fill_color = colour
-    properties.frame_color = colour
-    properties.dither_pattern = dither
-    properties.width = line
-    view.insert_layer(view.end_layers(), properties)
-
-
-show(text_layer, 0x000000, 0)
-show(name_layer, 0x000000, 0)
-show(outline_layer, 0x000000, 1, line=2)
-show(group_layer[SPARES], 0x000000, 0)
+# One solid colour a group
+view, index = new_view(layout)
+show(view, index, text_layer, 0x000000, 0)
+show(view, index, name_layer, 0x000000, 0)
+show(view, index, outline_layer, 0x000000, 1, line=2)
+show(view, index, group_layer[SPARES], 0x000000, 0)
 for group, colour in GROUPS:
     if group != SPARES:
-        show(group_layer[group], colour, 0)
+        show(view, index, group_layer[group], colour, 0)
 
 # Height follows the die and legend
-extent = top.dbbox().enlarged(10, 10)
-view.max_hier()
-view.zoom_box(extent)
-try:
-    view.save_image(picture, width, max(1, round(width * extent.height() / extent.width())))
-except RuntimeError as error:
-    fail(f"cannot write {picture}: {error}")
-print(f"wrote {picture}")
+save(view, top.dbbox().enlarged(10, 10), picture, width)
