@@ -210,10 +210,13 @@ picture: $(PLACED_DEF)
 	PICTURE_WIDTH=$(PICTURE_WIDTH) LAYER_PROPS=$(LAYER_PROPS) \
 	$(PYTHON_EXE) flow/picture.py $(PLACED_DEF) $(FLOW_DIR)/placed.png
 
-# Layout picture of the routed and filled design
+# Routing density of the final layout with its grid, macros and the worst
+# setup path of the functional mode at the slow corner. PICTURE_LEVEL names
+# the level in the caption.
+PICTURE_LEVEL ?= revision A
 picture-final: $(FINAL_DEF)
-	PICTURE_WIDTH=$(PICTURE_WIDTH) LAYER_PROPS=$(LAYER_PROPS) \
-	$(PYTHON_EXE) flow/picture.py $(FINAL_DEF) $(FLOW_DIR)/final.png
+	PICTURE_WIDTH=1600 PICTURE_LEVEL="$(PICTURE_LEVEL)" \
+	$(PYTHON_EXE) flow/final_picture.py $(FINAL_DEF) $(FLOW_DIR)/reports/final_setup_func_slow.rpt $(FLOW_DIR)/final.png
 
 # Cells of each unit in a colour of their own, on the legal placement after
 # the clock tree
@@ -328,7 +331,7 @@ revb-%: $(REVB_SRC)/patched
 	$(MAKE) $* BUILD=$(REVB) RTL_DIR=$(REVB_SRC)/rtl TB_DIR=$(REVB_SRC)/tb \
 	  FLOORPLAN_TCL=eco/floorplan.tcl FROZEN_DEF=$(FINAL_DEF) SIGNOFF_CONFIG=signoff/$(TOP)_revb.toml \
 	  BASE_LAYERS_DIGEST=checks/base_layers/$(TOP)-revb.txt \
-	  CHECK_UTIL_MAX=$(REVB_UTIL_MAX)
+	  CHECK_UTIL_MAX=$(REVB_UTIL_MAX) PICTURE_LEVEL="revision B"
 
 # =============================================================================
 # Speed grade of revision B at 150 MHz
