@@ -1,8 +1,12 @@
 # =============================================================================
-# checks.mk : simulator commands of the own checks
+# checks.mk : tool commands of the own checks
 # =============================================================================
 
-POPPY ?= poppy
+POPPY  ?= poppy
+LAYPNR ?= laypnr
+
+# Layout checks keep to OpenROAD's commands and run in the layout tool
+LAYOUT_CHECK = $(LAYPNR) -exit -no_init -threads $(THREADS)
 
 # Flops get a clock-to-output delay from the SDF, so that clock-tree buffers
 # cannot race the scan data in a zero-delay netlist simulation

@@ -1,5 +1,5 @@
 # =============================================================================
-# sim.mk : testbench runs in the two simulators
+# sim.mk : testbench runs in the simulator
 # =============================================================================
 
 RTL_FILES ?= rtl/nlsolver_pkg.sv $(filter-out rtl/nlsolver_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -17,21 +17,6 @@ SIM_MODELS   ?= tb/models/sg13g2_slgcp_1.v \
 BENCH_DIR      ?= build/tb
 BENCH_PERIOD   ?= 7.35
 BENCH_SOURCES  := $(RTL_FILES) $(TB_FILES) $(SIM_MODELS)
-
-# =============================================================================
-# Verilator
-# =============================================================================
-
-VERILATOR       ?= verilator
-VERILATOR_DIR   := $(BENCH_DIR)/verilator
-VERILATOR_BIN   := $(VERILATOR_DIR)/obj/V$(TB_TOP)
-VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-                   --timescale 1ns/1ps -DFUNCTIONAL --top-module $(TB_TOP) -j $(THREADS)
-
-$(VERILATOR_BIN): $(BENCH_SOURCES)
-	@mkdir -p $(VERILATOR_DIR)
-	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(VERILATOR_DIR)/obj $(BENCH_SOURCES) \
-	  > $(VERILATOR_DIR)/build.log 2>&1 || (tail -20 $(VERILATOR_DIR)/build.log; exit 1)
 
 # =============================================================================
 # Poppy
@@ -60,11 +45,12 @@ define bench_runs
 	  seed=$${seed:-1}; \
 	  start=$$(date +%s%N); \
 	  $(2) > "$$log" 2>&1; \
+	  status=$$?; \
 	  end=$$(date +%s%N); \
 	  ms=$$(( (end - start) / 1000000 )); \
 	  seconds=$$(printf '%d.%02d' $$((ms / 1000)) $$(( (ms % 1000) / 10 ))); \
-	  last=$$(grep -v '^- ' "$$log" | grep -v '^$$' | tail -1); \
-	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|^ERROR' "$$log"; then \
+	  last=$$(grep -v '^$$' "$$log" | tail -1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|^ERROR\|^FATAL' "$$log"; then \
 	    printf 'PASS  %-28s %6s s\n' "$$name" "$$seconds"; \
 	  else \
 	    printf 'FAIL  %-28s %6s s  %s\n' "$$name" "$$seconds" "$$log"; \
@@ -74,10 +60,7 @@ define bench_runs
 	exit $$failed
 endef
 
-.PHONY: bench bench-four-state
+.PHONY: bench
 
-bench: $(VERILATOR_BIN)
-	$(call bench_runs,$(VERILATOR_DIR),$(VERILATOR_BIN) $$args +period_ns=$(BENCH_PERIOD))
-
-bench-four-state: $(POPPY_DIR)/files.f
+bench: $(POPPY_DIR)/files.f
 	$(call bench_runs,$(POPPY_DIR),$(POPPY) sim -f $(POPPY_DIR)/files.f $(POPPY_FLAGS) --seed $$seed $$args +period_ns=$(BENCH_PERIOD))
