@@ -10,8 +10,8 @@ PDK_ROOT   ?= /opt/pdk
 FLOW_HOME  ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 export PDK_ROOT FLOW_HOME
-# Simulation and equivalence threads; synthesis and layout run at the
-# release's 8 threads, set in their scripts
+# Threads of simulation, equivalence and the own checks; synthesis and
+# layout run at the release's 8 threads, set in their scripts
 THREADS ?= 4
 
 # Sources: the frozen revision A here, or revision B's patched copy
@@ -193,15 +193,17 @@ SPARE_DISTANCE ?= 115
 check-floorplan: $(PLACED_DEF)
 	CHECK_DEF=$(PLACED_DEF) CHECK_FLOW="$(FLOW_SCRIPTS) flow/place.tcl" \
 	CHECK_UTIL_MIN=$(CHECK_UTIL_MIN) CHECK_UTIL_MAX=$(CHECK_UTIL_MAX) \
-	openroad -exit -no_init checks/floorplan_targets.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL|FLOORPLAN)" $(FLOW_DIR)/check_floorplan.log; exit $$status
+	$(LAYOUT_CHECK) checks/floorplan_targets.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|FLOORPLAN)" $(FLOW_DIR)/check_floorplan.log; \
+	  [ $$status -eq 0 ] && grep -q "^FLOORPLAN TARGETS PASS" $(FLOW_DIR)/check_floorplan.log
 
 check-spares: $(SPARED_DEF)
 	CHECK_DEF=$(SPARED_DEF) CHECK_FLOW="$(FLOW_SCRIPTS) flow/place.tcl" \
 	CHECK_UTIL_MIN=$(CHECK_UTIL_MIN) CHECK_UTIL_MAX=$(CHECK_UTIL_MAX) \
 	CHECK_SPARES=1 CHECK_SPARE_DISTANCE=$(SPARE_DISTANCE) \
-	openroad -exit -no_init checks/floorplan_targets.tcl > $(FLOW_DIR)/check_spares.log 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL|FLOORPLAN)" $(FLOW_DIR)/check_spares.log; exit $$status
+	$(LAYOUT_CHECK) checks/floorplan_targets.tcl > $(FLOW_DIR)/check_spares.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|FLOORPLAN)" $(FLOW_DIR)/check_spares.log; \
+	  [ $$status -eq 0 ] && grep -q "^FLOORPLAN TARGETS PASS" $(FLOW_DIR)/check_spares.log
 
 # Layout picture of the placed design
 PICTURE_WIDTH ?= 900

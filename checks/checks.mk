@@ -25,9 +25,9 @@ check-scan:
 	  if [ -z "$$layout" ]; then echo "FAIL no stitched layout in $(FLOW_DIR)"; exit 1; fi; \
 	  if [ ! -f $(SCAN_CHAINS) ]; then echo "FAIL no chain report $(SCAN_CHAINS)"; exit 1; fi; \
 	  SCAN_DEF=$$layout SCAN_CHAINS=$(SCAN_CHAINS) SCAN_NETLIST=$(SCAN_DIR)/netlist.v \
-	  openroad -exit -no_init checks/scan_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 \
+	  $(LAYOUT_CHECK) checks/scan_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 \
 	    || { tail -5 $(SCAN_DIR)/netlist.log; exit 1; }; \
-	  tail -2 $(SCAN_DIR)/netlist.log
+	  grep -E "^(Scan flops|Netlist):" $(SCAN_DIR)/netlist.log
 	@awk '$$1 ~ /^[0-9]+$$/ && NF == 6 { print "+length" $$1 "=" $$3 }' $(SCAN_CHAINS) > $(SCAN_DIR)/lengths.f
 	$(sim_scan_flush)
 
@@ -45,7 +45,9 @@ check-xprop:
 # Clock insertion, skew and port-register spread
 # =============================================================================
 
-# Routed layout if it is the newest, else the clock tree's
+# Routed layout if it is the newest, else the clock tree's. OpenROAD
+# extracts and times here, because the layout tool's extraction leaves out
+# the via resistance that sign-off counts (Tools of the build, section 3).
 SKEW_LAYOUTS ?= $(FLOW_DIR)/routed.def $(FLOW_DIR)/cts.def
 SKEW_DIR     = $(CHECK_DIR)/skew
 SKEW_LIMIT_NS ?= 0.25

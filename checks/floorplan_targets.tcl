@@ -2,7 +2,7 @@
 # floorplan_targets.tcl : placed design against floorplan and scan targets
 # =============================================================================
 
-# Usage: openroad -exit -no_init checks/floorplan_targets.tcl
+# Usage: make check-floorplan, make check-spares
 # Environment: TECH_LEF, CELL_LEF, MACRO_LEFS, CHECK_DEF, CHECK_FLOW (flow scripts),
 # CHECK_UTIL_MIN and CHECK_UTIL_MAX (percent), and for a layout with spares
 # CHECK_SPARES=1 and CHECK_SPARE_DISTANCE (um)

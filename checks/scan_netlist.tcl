@@ -2,7 +2,7 @@
 # scan_netlist.tcl : netlist of a stitched layout and its scan flops
 # =============================================================================
 
-# Usage: openroad -exit -no_init checks/scan_netlist.tcl
+# Usage: make check-scan
 # Environment: TECH_LEF, CELL_LEF, MACRO_LEFS, SCAN_DEF, SCAN_CHAINS, SCAN_NETLIST
 
 read_lef $::env(TECH_LEF)
