@@ -96,3 +96,14 @@ $(VIEW_DIR)/$(TOP).lef: $(FINAL_ODB) $(FINAL_GDS) $(STAMP_DIR)/views
 	cp $(FINAL_GDS) $(VIEW_DIR)/$(TOP).gds
 	cp $(FLOW_DIR)/reports/spare_map.rpt $(VIEW_DIR)/$(TOP)_spares.rpt
 	ls $(VIEW_DIR)
+
+# Worst setup path of each logic group: PATH_STAGE final (extracted), placed
+# (estimated wires) or logic (placed netlist without wires)
+PATH_STAGE ?= final
+path-groups:
+	@db=$(FINAL_ODB); wires=extracted; \
+	  [ "$(PATH_STAGE)" = placed ] && { db=$(PLACED_ODB); wires=placement; }; \
+	  [ "$(PATH_STAGE)" = logic ] && { db=$(PLACED_ODB); wires=none; }; \
+	  PATH_DB=$$db PATH_WIRES=$$wires PATH_REPORT=$(FLOW_DIR)/reports/path_groups_$(PATH_STAGE).rpt \
+	  laypnr -exit flow/path_groups.tcl > $(FLOW_DIR)/path_groups.log 2>&1 || { tail -5 $(FLOW_DIR)/path_groups.log; exit 1; }
+	$(PYTHON_EXE) flow/path_summary.py $(FLOW_DIR)/reports/path_groups_$(PATH_STAGE).rpt | tee $(FLOW_DIR)/reports/path_groups_$(PATH_STAGE)_summary.rpt
