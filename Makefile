@@ -142,7 +142,7 @@ export SDC_FUNC SDC_SHIFT SDC_DIR SYNTH_DIR SYNTH_NETLIST FLOW_DIR FLOORPLAN_TCL
 
 .PHONY: all synth floorplan place stitch spares cts route finish gds equivalence early clean cases model-test \
         check-floorplan check-spares signoff-ci ci picture picture-final picture-congestion picture-units signoff signoff-one views \
-        revb-sources revb-model-test revb150-sources revb150-model-test
+        revb-sources revb-model-test revb150-sources revb150-model-test path-groups
 
 all: place
 
@@ -326,7 +326,7 @@ revb-model-test: $(REVB_SRC)/patched
 # Revision B's layout starts from revision A's final layout
 REVB_LAYOUT := floorplan place stitch spares cts route finish gds signoff-one check-floorplan check-spares early \
                equivalence picture picture-final picture-congestion picture-units views base-layers-digest \
-               check-base-layers
+               check-base-layers path-groups
 $(addprefix revb-,$(REVB_LAYOUT)): $(FINAL_DEF)
 
 revb-%: $(REVB_SRC)/patched
