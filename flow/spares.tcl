@@ -499,6 +499,11 @@ for {set round 1} {1} {incr round} {
 }
 check_placement
 
+# Edits of one level to the placed spares
+if {[info exists ::env(SPARES_HOOK)] && $::env(SPARES_HOOK) ne ""} {
+  source $::env(SPARES_HOOK)
+}
+
 # =============================================================================
 # Report
 # =============================================================================
@@ -553,11 +558,6 @@ foreach centre $placed {
 }
 close $report
 puts "Spares: $group groups, [format %.0f $spare_area] um2, [format %.2f [expr {100.0 * $spare_area / $base_area}]] % of cell area"
-
-# Edits of one level to the placed spares
-if {[info exists ::env(SPARES_HOOK)] && $::env(SPARES_HOOK) ne ""} {
-  source $::env(SPARES_HOOK)
-}
 
 write_db  $flow_dir/spared.odb
 write_def $flow_dir/spared.def

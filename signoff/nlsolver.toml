@@ -19,3 +19,8 @@ sdc  = ["constraints/nlsolver_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/nlsolver_shift.sdc"]
+
+# Power ------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"

@@ -64,7 +64,6 @@ reason = "flops become scan flops after the floorplan and the chains are stitche
 
 [power]
 mode     = "func"
-workload = "test=workload"
 
 # Feed points where the chip's TopMetal2 straps cross the block's TopMetal1
 # stripes: VDD straps from 120 um and VSS straps from 20 um, each net every

@@ -21,6 +21,11 @@ sdc  = ["constraints/nlsolver_func.sdc"]
 name = "shift"
 sdc  = ["constraints/nlsolver_shift.sdc"]
 
+# Power ------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+
 # Frozen outline ----------------------------------------------------------------
 
 [frozen]

@@ -26,6 +26,14 @@ sdc  = ["build/revb150/src/constraints/nlsolver_func.sdc"]
 name = "shift"
 sdc  = ["build/revb150/src/constraints/nlsolver_shift.sdc"]
 
+# Power ------------------------------------------------------------------------
+
+# The workload runs at the grade's clock, so that its activity is that of
+# 150 MHz
+
+[power]
+workload = "test=workload,period_ns=6.666"
+
 # Frozen outline ----------------------------------------------------------------
 
 [frozen]
