@@ -443,7 +443,7 @@ limit = (die.right - x0) / scale
 y = write(f"worst setup path, func mode, slow corner: slack {worst['slack']:+.3f} ns", 26, x0, y, limit).bottom - gap
 cells = sum(kind == "inst" for kind, _ in worst["points"])
 capture = f"{worst['capture'][0]} capture edge at {worst['capture'][1]:.3f} ns, " if worst["capture"] else ""
-y = write(f"{capture}{cells} cells, extracted, no derates", 22, x0, y, limit).bottom - gap
+y = write(f"{capture}{cells} cells, the flow's own extraction", 22, x0, y, limit).bottom - gap
 bitmap("from " + worst["start"], x0, y)
 bitmap("to   " + worst["end"], x0, y - 22 * micron)
 
