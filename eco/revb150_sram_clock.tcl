@@ -111,3 +111,10 @@ foreach macro $macros {
   incr branch
 }
 detailed_placement
+
+# Port registers
+# In the grade's first sign-off the link-in registers behind one clock gate
+# lay 0.28 ns after the clock's mean once routed, though the port step had
+# estimated them 0.11 ns late at the tree. The port step therefore moves
+# registers more than 0.05 ns late, not 0.12 ns.
+set port_window 0.05

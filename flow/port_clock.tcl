@@ -15,7 +15,9 @@ set port_groups {
   clk_cfg  in  {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}
   clk_cfg  out {cfg_ack cfg_rdata[*]}
 }
-set port_window 0.12
+if {![info exists port_window]} {
+  set port_window 0.12
+}
 set tree_fanout 8
 
 proc port_clock_pins {groups clock} {
