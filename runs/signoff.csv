@@ -29,3 +29,18 @@ nlsolver-revb,setup_slack_ns,0.701243
 nlsolver-revb,synth_cells,51471
 nlsolver-revb,timed_endpoints,33002
 nlsolver-revb,wire_length_um,3.96093e+06
+nlsolver-revb-150,bench_iter_cycles,69
+nlsolver-revb-150,bench_step_cycles,201
+nlsolver-revb-150,cell_area_um2,960344
+nlsolver-revb-150,core_area_um2,2.06504e+06
+nlsolver-revb-150,die_area_um2,2.13206e+06
+nlsolver-revb-150,excepted_endpoints,1900
+nlsolver-revb-150,exceptions,17
+nlsolver-revb-150,hold_slack_ns,0.037327
+nlsolver-revb-150,max_delays_ns,76.666
+nlsolver-revb-150,period_ns,6.666
+nlsolver-revb-150,power_mw,26.3073
+nlsolver-revb-150,setup_slack_ns,0.156497
+nlsolver-revb-150,synth_cells,51943
+nlsolver-revb-150,timed_endpoints,33002
+nlsolver-revb-150,wire_length_um,4.05891e+06
