@@ -22,6 +22,11 @@ metal-only fixes, and a metal-only change of TOL's reset value as a
 revision B1. That plan was reviewed against the released project. Section 5
 lists its findings P1 to P4.
 
+After release 1.1 the plan added a speed grade of revision B at 150 MHz.
+That plan was reviewed against release 1.1, and section 6 lists its
+findings S1 to S4. Release 1.1 itself was reviewed too, and section 7 lists
+its findings L1 to L3.
+
 2. Findings
 ===========
 
@@ -207,9 +212,71 @@ P3    Spare scan flops inserted before          medium          Spares are place
       chains with their scan inputs                             checks that every other scan flop is in
       overwritten.                                              one chain and no spare flop in any.
 P4    A later ECO built through the ordinary    medium          The integration notes give the rule: its  not exercised, since no ECO has been made
-      stage rules lays the design out afresh,                   own make rule from the routed database of
-      and its checks read stage files that it                   its start, its own sign-off
+      stage rules lays the design out afresh,                   own make rule from the routed database
+      and its checks read stage files that it                   of its start, its own sign-off
       never writes.                                             configuration with [frozen] base_layers,
                                                                 pins, pin_order and outline, and its own
                                                                 checks on its final layout and netlist.
 ====  ========================================  ==============  ========================================  ==================================================
+
+6. Speed grade at 150 MHz
+=========================
+
+The findings on the plan for the 150 MHz grade of revision B, their
+severity, the fix and the covering test or run are listed in the following
+table.
+
+====  ========================================  ==============  ========================================  ==================================================
+Id    Failing case                              Severity        Fix                                       Covered by
+====  ========================================  ==============  ========================================  ==================================================
+S1    A register inside the reciprocal's        high            Each RTL change's cycle cost is written   specification, section 14.1; the grade's sign-off
+      multiplier loop makes each of its five                    against the 11 spare cycles before it is  bench with bench_max_iter_cycles <= 80 (69
+      passes two cycles, so each reciprocal                     made. The passes stay one cycle each,     measured, run r20)
+      grows by 4 to 5 cycles and ITERCYC                        and at most one register follows each
+      reaches 81 to 84, above 80.                               reciprocal. No change was needed.
+S2    The planned rule to fix in RTL every      medium          The grade first times revision B's        run r19: released layout +0.017 ns at 6.666 ns;
+      path within 0.8 ns of the period cannot                   released layout at 6.666 ns, then lays    a fresh layout keeps every group positive after
+      be met by the SRAM read paths, which                      revision B's RTL out at 6.666 ns and      placement, the tree and routing, so the RTL
+      carry no logic, and drives needless                       sizes RTL changes from the paths that     stays revision B's
+      pipelining, while revision B's released                   fail there.
+      layout keeps about +0.02 ns.
+S3    At 58 to 60% utilization at the           medium          Placed utilization stays within 58% in    floorplan target check of the grade (57.3%
+      floorplan the grade would place at                        the same outline, timing is bought by     placed, run r20); global routes of runs r19 and
+      about 60 to 62%, beyond the outline's                     restructuring and sizing, and a global    r20 with every edge inside its physical tracks
+      own check of 58%, where revision B                        route without overflow is shown before
+      already overflowed at the Thevenin                        any RTL change lands.
+      banks' corners.
+S4    Subtracting clock insertion from the      low             The pass-through output keeps 2.96 ns     sign-off's port checks of the grade and the own
+      pass-through output's 2.96 ns, which                      from the mean clock arrival, and the      port-register skew check (run r20)
+      sign-off already counts from the mean                     east-edge registers stay within the
+      clock arrival, makes a passing port                       0.25 ns port-register window.
+      look failing and invites clocking the
+      east-edge registers early.
+====  ========================================  ==============  ========================================  ==================================================
+
+7. Release 1.1
+==============
+
+The findings on release 1.1, their severity, the fix and the covering run
+are listed in the following table.
+
+====  ========================================  ==============  ========================================  ==================================================
+Id    Failing case                              Severity        Fix                                       Covered by
+====  ========================================  ==============  ========================================  ==================================================
+L1    Revision A's setup slack fell from        medium          Traced: spares left movable changed the   run r18 (control without spares +0.609 ns, spares
+      +0.609 to +0.286 ns when the spares                       repairs after the tree and at routing,    held firm +0.558 ns); the grade holds its spares
+      came in, and the cause was not traced.                    not the path's place. Revisions A and B   firm (run r20)
+                                                                stay as released, and the grade holds
+                                                                its spares firm once placed.
+L2    The final layout pictures show one        low             The final pictures map routing density    ``runs/final.png``, ``runs/final_revb.png``,
+      colour, so macros, grid, routing                          by layer with the grid, the named SRAMs   ``runs/final_revb150.png``
+      density and the worst paths cannot be                     and the worst setup path, one per level.
+      seen.
+L3    The own floorplan and skew checks ran     low             The floorplan, spare and scan netlist     ``tools/README.rst``, section 2
+      in OpenROAD and the bench in Verilator,                   checks run in the layout tool and the
+      where the project's own tools serve.                      bench in the simulator. The skew check
+                                                                stays in OpenROAD, because the layout
+                                                                tool's extraction leaves out via
+                                                                resistance.
+====  ========================================  ==============  ========================================  ==================================================
+

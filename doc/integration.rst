@@ -5,9 +5,10 @@ nlsolver: integration notes
 1. Block
 ========
 
-nlsolver is delivered as a hard block in two revisions, each with GDS, LEF,
-Liberty for the slow, typical and fast corners, a gate netlist, SPEF of each
-corner and the SDC of each mode. Its function, ports and registers are given
+nlsolver is delivered as a hard block in two revisions and a speed grade of
+revision B (section 11), each with GDS, LEF, Liberty for the slow, typical
+and fast corners, a gate netlist, SPEF of each corner and the SDC of each
+mode. Its function, ports and registers are given
 in the specification and the interface document. This note lists what the
 chip must provide and what it may assume.
 
@@ -222,3 +223,54 @@ A metal-only fix of a released revision is built as follows:
    cannot avoid, and a new revision code in the revision field of ID.
 
 No such fix has been made. The rule above has not been exercised.
+
+11. Speed grade at 150 MHz
+==========================
+
+The speed grade is revision B laid out for ``clk_core`` at 150 MHz. It is a
+drop-in for revision B: its function and registers, the revision field of
+ID (0x0B), the outline, every pin's position, layer and shape, the pin
+order, the two-cycle pass-through and the port budgets of section 4 are
+revision B's. Sign-off's frozen check compares its pins, pin order and
+outline with revision B's final layout. The ID does not tell the grade from
+revision B, so a chip that carries both must know which block it holds.
+
+The chip provides ``clk_core`` at 150 MHz (6.666 ns) with the uncertainties
+of revision B, and ``clk_cfg`` at 50 MHz and scan shift at 20 MHz as before.
+The latency in cycles is revision B's, so a step of three iterations takes
+1.34 us and fits the 1.8 us time step. The figures are compared in the
+following table.
+
+=====================================  =====================  =====================
+Figure                                 Revision B             Speed grade
+=====================================  =====================  =====================
+clk_core                               136 MHz, 7.35 ns       150 MHz, 6.666 ns
+cycles in one time step                272 in 2.0 us          270 in 1.8 us
+step, first beat in to last beat out   201 cycles, 1.48 us    201 cycles, 1.34 us
+iteration (ITERCYC)                    69 cycles              69 cycles
+pass-through                           2 cycles, 14.7 ns      2 cycles, 13.3 ns
+power at typical, workload             23.9 mW                26.3 mW
+static IR drop, worst rail             0.111%                 0.161%
+=====================================  =====================  =====================
+
+The views of the grade are built by ``make revb150-views`` in
+``build/revb150/views``, with its spare map, as section 9 describes. The
+clock insertion delay inside the grade, read from the views of its layout
+of run r20, is given in the following table for a clock edge of zero
+transition. The shortest ``clk_core`` path is an SRAM's clock pin, which
+the grade clocks ahead of its capture flops, so the range is wider than in
+revision B.
+
+=======  ==========  =====================
+Corner   Clock       Speed grade (ns)
+=======  ==========  =====================
+slow     clk_core    0.631 to 1.097
+slow     clk_cfg     0.338 to 0.403
+typical  clk_core    0.401 to 0.697
+typical  clk_cfg     0.216 to 0.258
+fast     clk_core    0.277 to 0.477
+fast     clk_cfg     0.147 to 0.176
+=======  ==========  =====================
+
+Power rises with the clock, 10% above revision B on the same workload, and
+the chip's supply assumption of section 5 holds unchanged.

@@ -1101,3 +1101,195 @@ The following fixes are not served:
   for example a new adder bit or a new comparator;
 - a change of an SRAM, a port, a pin or the scan chains. A spare flop that
   takes a function stays outside the chains, so its bit is not scan-tested.
+
+14. Speed grade at 150 MHz
+==========================
+
+The speed grade is revision B with ``clk_core`` at 150 MHz (6.666 ns), so
+that 270 cycles fill a time step of 1.8 us. Its function, outline, pins, pin
+order and two-cycle pass-through are those of revision B, bit for bit.
+``clk_cfg`` stays at 50 MHz and scan shift at 20 MHz, and the uncertainties,
+derates, drivers, loads and port budgets in nanoseconds are unchanged. The
+grade is built from revision B's sources with its own patches of the
+constraints and two layout steps of its own (section 14.5), and is signed
+off as a third level beside revisions A and B.
+
+14.1 Cycle budgets
+------------------
+
+The cycle counts of revision B are unchanged in the grade. They are listed
+in the following table against the bounds at 150 MHz.
+
+==============================  ==========  ==========  ========
+Figure                          Revision B  Grade       Bound
+==============================  ==========  ==========  ========
+clk_core period                 7.35 ns     6.666 ns
+ITERCYC                         69          69          80
+step, first beat in to last     201         201         270
+beat out
+step time                       1.48 us     1.34 us     1.8 us
+==============================  ==========  ==========  ========
+
+The reciprocals p1, p2 and p3 run one after another in every iteration
+(section 10.3), and each runs five dependent passes through its shared
+multiplier, one a cycle. A change that adds cycles to the iteration must
+fit the 11 spare cycles of ITERCYC. The cost of each change that was
+considered is listed in the following table.
+
+=====================================  ==========  =======  ==============
+Change                                 Iteration   ITERCYC  Step
+=====================================  ==========  =======  ==============
+register inside the reciprocal's       +12 to +15  81-84    exceeds 80
+multiplier loop (each pass 2 cycles)
+one register after each reciprocal     +3          72       210
+one more MAC stage                     +7          76       222
+one MAC stage and a register after     +10         79       231
+each reciprocal
+reciprocal loop restructured, passes   0           69       201
+one cycle each
+=====================================  ==========  =======  ==============
+
+No change was made. No path of the grade fails after the clock tree or
+routing, and the one miss at placement, 0.069 ns on the MAC operands, lies
+within 5% of the period and is repaired at the tree (section 14.3).
+
+14.2 Register-stage budgets
+---------------------------
+
+Every ``clk_core`` stage loses 0.684 ns against 136 MHz. The SRAM read stage
+is the tightest. With clock to DOUT of 5.40 ns at the slow corner, the 5%
+late derate and 0.21 ns of setup uncertainty, a read leaves
+6.666 - 0.21 - 1.05 x 5.40 = 0.79 ns for the wire from DOUT, the setup of the
+capturing scan flop (about 0.38 ns) and the skew between the macro's clock
+pin and that flop. No logic stands between DOUT and the flop, and each
+macro's clock pin is clocked from the same branch as its capture flops and
+ahead of them (section 14.5).
+
+Sign-off counts port budgets from the mean clock arrival at the port
+registers, so the clock insertion delay is not subtracted from them. The
+time left inside the block at the slow corner, before derates, is given in
+the following table.
+
+==========================  ================  ======================
+Interface                   Outside budget    Inside the block
+==========================  ================  ======================
+link in and link out        2.8 ns            3.66 ns
+pass-through input          3.1 ns            3.36 ns
+pass-through output         3.5 ns            2.96 ns
+register port (clk_cfg)     9.0 ns            10.79 ns
+scan test ports, func mode  40% of period     2.67 ns
+==========================  ================  ======================
+
+The east-edge output registers of the pass-through stay within 0.25 ns of
+the mean arrival of ``clk_core`` at the port registers, like every other
+port register, rather than being clocked early. Crossings between the
+clocks and the wire of ``rst_core_n`` to its synchronizer are bounded by
+the faster period, 6.666 ns.
+
+14.3 Where the time goes
+------------------------
+
+Revision B's released layout meets the grade's constraints. Sign-off's
+timing checks on it at 6.666 ns give a setup slack of +0.017 ns and a hold
+slack of +0.026 ns (run r19). Laid out afresh at 6.666 ns with revision B's
+flow, revision B's RTL keeps positive slack in every group at every stage
+but placement, where the MAC operands miss by 0.069 ns. The worst setup path
+of each group in run r19 is listed in the following table, with wires taken
+from the flow's estimates or its extraction, in the functional mode at the
+slow corner. "Logic" is the netlist of that layout timed without wires and
+with ideal clocks.
+
+=================================  =======  ======  ======  ======  ==========
+Group                              Logic    Placed  Clock   Routed  Released B
+                                                    tree            at 6.666
+=================================  =======  ======  ======  ======  ==========
+reciprocal loop                    +1.219   +0.475  +0.412  +0.367  +0.043
+MAC accumulation and operands      +1.135   -0.069  +0.571  +0.484  +0.253
+lane control (schedule to pivot)   +1.530   +0.021  +0.649  +0.551  +0.277
+segment search                     +2.062   +1.041  +1.474  +0.750  +0.543
+SRAM read                          +0.468   +0.415  +0.418  +0.409  +0.278
+SRAM address and data              +5.018   +3.692  +2.267  +2.259  +2.896
+step limiter                       +1.864   +0.365  +0.847  +0.894  +0.463
+input ports                        +2.232   +0.387  +0.181  +1.006  +0.825
+=================================  =======  ======  ======  ======  ==========
+
+The reciprocal loop is logic: its 30 cells take 4.88 ns without wires and
+5.72 ns routed, and the wires themselves add under 0.01 ns. The other
+0.84 ns is the load of the placed wires on the cells, and the clock adds
+0.22 ns more, since its capture register is clocked ahead of its launch
+register. The same loop took 5.94 ns in revision B's released layout, so
+placement moves it by about 0.2 ns here. The MAC and lane control paths
+lose about 1.2 ns of load at placement, which repair at the clock tree
+recovers. The SRAM read path carries no logic, and its slack is set by
+clock to DOUT, the capture flop's setup and the skew between them.
+
+14.4 RTL
+--------
+
+The grade's RTL is revision B's, unchanged. The grade's testbench runs,
+model tests, cycle counts and pass-through latency are therefore those of
+revision B, and equivalence is proved between the grade's netlists and
+that RTL.
+
+14.5 Layout
+-----------
+
+The grade keeps revision B's floorplan, outline, rows, pins and pin order,
+and its spare groups with the same spread. Three steps differ from
+revision B's flow.
+
+- Each SRAM's clock pin is moved, after the clock tree is built, from its
+  own delay chain onto the net that feeds the clock gate of its capture
+  flops, and one new buffer then drives just that gate and the macro. The
+  capture flops sit two tree levels below the gate, so they are clocked
+  0.50 to 0.59 ns after their macro, which the read stage gains. The
+  macro's inputs, whose hold times reach 1.08 ns at the slow corner, gain
+  the same amount of hold and need fewer delay cells.
+- The spare groups are held FIRM once placed, so that they stay where the
+  spread check sees them and take no part in later legalization. In
+  revision A, spares left movable made the setup repair after the clock
+  tree give up its buffering and the route stage downsize 711 cells, which
+  cost the reciprocal loop 0.32 ns (run r18). Before they are held, every
+  row tile is measured against the placed spare cells of each kind, and a
+  tile more than 108 um from a kind gets a further group. The spare stage
+  covers tiles from the groups' centres only, and in the grade's first
+  layout a cell lay 115.8 um from the nearest spare flop, beyond the
+  floorplan check's 115 um. The measure by kind added 6 groups, 92 in all.
+
+- The port step after the tree moves a port register's clock gate or leaf
+  up the tree when it is more than 0.05 ns late, not 0.12 ns. In the
+  grade's first whole sign-off the link-in registers behind one gate lay
+  0.28 ns after the clock's mean once routed, though the port step had
+  estimated them 0.11 ns late at the tree. They now lie within 0.24 ns.
+
+Holding the capture flops in regions in front of their macros' pin edges
+was tried for all eight macros and for the two Thevenin banks alone. It
+made placement miss by 0.30 and 0.62 ns, since the flops' loads are the
+lanes' operand selects, and the spare stage then found tiles out of reach.
+The capture flops are placed freely, on average 56 to 83 um from their
+DOUT pins, beyond the 20 um keep-out and the 15 um pin band (run r20).
+
+14.6 Area, utilization and power
+--------------------------------
+
+The grade is compared with revision B in the following table. Utilization
+is on the basis of section 11.2, without and with the spares. The grade's
+figures come from run r20, and revision B's from run r17.
+
+==================================  ====================  ====================
+Figure                              Revision B            Speed grade
+==================================  ====================  ====================
+cells after synthesis               51,471                51,943
+cells after routing                 60,325                61,762
+standard-cell area, final           951,889 um2           960,344 um2
+spare groups, share of placed       84, 2.24%             92, 2.43%
+cells
+utilization at the floorplan        55.0%, 56.3%          55.1%, 56.5%
+utilization placed                  56.7%, 58.0%          57.3%, 58.6%
+power, workload, typical            23.9 mW               26.3 mW
+static IR drop, worst rail          0.111%                0.161%
+==================================  ====================  ====================
+
+The placed utilization without spares stays within the floorplan check's
+58%. Power rises by 10% with the clock, and the static drop stays far
+below 3%.

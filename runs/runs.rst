@@ -10,29 +10,32 @@ at the slow corner with 5% derates and 0.21 ns setup uncertainty. Placed runs
 use estimated wires and ideal clocks. Area is standard-cell area without
 macros.
 
-===  ============  =====  ==========  ========  ========  =========  ========  ===  ===========  ==========  ==============================
-Run  Commit        LANES  Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)   Cells       Record
-===  ============  =====  ==========  ========  ========  =========  ========  ===  ===========  ==========  ==============================
-r01  e9670a1       4      placed      +0.341    0         -          112 [1]   -    1,026,778    62,879      r01_r02_lane_count.rst
-r02  e9670a1 [2]   3      placed      -0.103    -0.163    -          -         -    796,064      48,363      r01_r02_lane_count.rst
-r03  3f4cdeb       3      placed      +0.374    0         -          -         -    826,468 [3]  48,363      r03_placed_three_lanes.rst
-r06  30ba16b [4]   3      routed      +0.607    0         +0.030     -         0    855,207      54,859 [5]  r06_first_full_pass.rst
-r07  332e2fa       3      routed      +0.553    0         +0.032     4 [6]     0    870,302      55,591 [5]  r07_full_pass_fixed.rst
-r09  c2114c4       3      routed      +0.553    0         +0.032     4 [6]     0    870,302      55,591 [5]  r09_clean_checkout.rst
-r10  d79ee9c       3      signed off  +0.553    0         +0.032     4 [6]     0    870,302      55,591 [5]  r10_signoff_pass.rst
-r11  b85b417 [7]   3      routed      +0.802    0         +0.056     0         0    867,915      55,153 [5]  r11_route_overflow_port_skew.rst
-r12  b85b417       3      signed off  +0.609    0         +0.044     0         0    867,915      55,145 [5]  r12_revision_a_signoff.rst
-r13  22a203b B     3      partial     +0.609    0         +0.055     0 [8]     0    931,431      59,292 [5]  r13_revision_b_layout.rst
-r14  22a203b       3      signed off  +0.609    0         +0.044     0         0    867,915      55,145 [5]  r14_clean_checkout_both.rst
-r14  22a203b B     3      signed off  +0.609    0         +0.055     0 [8]     0    931,431      59,284 [5]  r14_clean_checkout_both.rst
-r15  22a203b       3      release     +0.609    0         +0.044     0         0    867,915      55,145 [5]  r15_release.rst
-r15  22a203b B     3      release     +0.609    0         +0.055     0 [8]     0    931,431      59,284 [5]  r15_release.rst
-r16  9412197       3      record [9]  +0.286    0         +0.045     1 [6]     0    886,777      56,354 [5]  r16_spare_cells.rst
-r16  9412197 B     3      partial     +0.701    0         +0.026     0 [8]     -    951,889      60,325 [5]  r16_spare_cells.rst
-r17  2d9fdb7       3      signed off  +0.286    0         +0.045     1 [6]     0    886,777      56,354 [5]  r17_release_1_1.rst
-r17  2d9fdb7 B     3      signed off  +0.701    0         +0.026     0 [8]     0    951,889      60,325 [5]  r17_release_1_1.rst
-r18  c4f5699 [10]  3      routed      +0.609    0         +0.044     0         0    867,915      55,153 [5]  r18_revision_a_setup_trace.rst
-===  ============  =====  ==========  ========  ========  =========  ========  ===  ===========  ==========  ==============================
+===  ============  =====  ===========  ========  ========  =========  ========  ===  ===========  ==========  ==============================
+Run  Commit        LANES  Stage        WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)   Cells       Record
+===  ============  =====  ===========  ========  ========  =========  ========  ===  ===========  ==========  ==============================
+r01  e9670a1       4      placed       +0.341    0         -          112 [1]   -    1,026,778    62,879      r01_r02_lane_count.rst
+r02  e9670a1 [2]   3      placed       -0.103    -0.163    -          -         -    796,064      48,363      r01_r02_lane_count.rst
+r03  3f4cdeb       3      placed       +0.374    0         -          -         -    826,468 [3]  48,363      r03_placed_three_lanes.rst
+r06  30ba16b [4]   3      routed       +0.607    0         +0.030     -         0    855,207      54,859 [5]  r06_first_full_pass.rst
+r07  332e2fa       3      routed       +0.553    0         +0.032     4 [6]     0    870,302      55,591 [5]  r07_full_pass_fixed.rst
+r09  c2114c4       3      routed       +0.553    0         +0.032     4 [6]     0    870,302      55,591 [5]  r09_clean_checkout.rst
+r10  d79ee9c       3      signed off   +0.553    0         +0.032     4 [6]     0    870,302      55,591 [5]  r10_signoff_pass.rst
+r11  b85b417 [7]   3      routed       +0.802    0         +0.056     0         0    867,915      55,153 [5]  r11_route_overflow_port_skew.rst
+r12  b85b417       3      signed off   +0.609    0         +0.044     0         0    867,915      55,145 [5]  r12_revision_a_signoff.rst
+r13  22a203b B     3      partial      +0.609    0         +0.055     0 [8]     0    931,431      59,292 [5]  r13_revision_b_layout.rst
+r14  22a203b       3      signed off   +0.609    0         +0.044     0         0    867,915      55,145 [5]  r14_clean_checkout_both.rst
+r14  22a203b B     3      signed off   +0.609    0         +0.055     0 [8]     0    931,431      59,284 [5]  r14_clean_checkout_both.rst
+r15  22a203b       3      release      +0.609    0         +0.044     0         0    867,915      55,145 [5]  r15_release.rst
+r15  22a203b B     3      release      +0.609    0         +0.055     0 [8]     0    931,431      59,284 [5]  r15_release.rst
+r16  9412197       3      record [9]   +0.286    0         +0.045     1 [6]     0    886,777      56,354 [5]  r16_spare_cells.rst
+r16  9412197 B     3      partial      +0.701    0         +0.026     0 [8]     -    951,889      60,325 [5]  r16_spare_cells.rst
+r17  2d9fdb7       3      signed off   +0.286    0         +0.045     1 [6]     0    886,777      56,354 [5]  r17_release_1_1.rst
+r17  2d9fdb7 B     3      signed off   +0.701    0         +0.026     0 [8]     0    951,889      60,325 [5]  r17_release_1_1.rst
+r18  c4f5699 [10]  3      routed       +0.609    0         +0.044     0         0    867,915      55,153 [5]  r18_revision_a_setup_trace.rst
+r19  c4f5699 B     3      timed [11]   +0.017    0         +0.026     0 [8]     0    951,889      60,325 [5]  r19_speed_grade_analysis.rst
+r19  dbbfaaf G     3      routed       +0.367    0         +0.064     14 [6]    0    963,648      61,764 [5]  r19_speed_grade_analysis.rst
+r20  501a8c7 G     3      record [12]  +0.156    0         +0.037     9 [6]     0    960,344      61,762 [5]  r20_speed_grade_closure.rst
+===  ============  =====  ===========  ========  ========  =========  ========  ===  ===========  ==========  ==============================
 
 [1] overflowed gcell edges of a trial global route outside the flow, 109 of
 them on Metal5. [2] with the unit RTL of that hour and LANES = 3 set in a
@@ -48,7 +51,12 @@ from; the first global route left one edge one track over. "B" marks
 revision B; every other run is revision A. [9] whole sign-off that failed
 only on the record of figures, which was then renewed. [10] revision A
 without the spare stage, from the stitched layout of release 1.1; setup
-and hold from sign-off's slack check alone, DRC from the router.
+and hold from sign-off's slack check alone, DRC from the router. [11]
+revision B's released layout timed by sign-off's timing checks against
+the speed grade's constraints at 6.666 ns. [12] sign-off of every check
+but DRC, LVS and mutants, which wrote the grade's record of figures. "G"
+marks the 150 MHz speed grade of revision B, whose routed slack in r19 is
+the flow's own extraction.
 
 2. Other checks
 ===============
@@ -70,3 +78,9 @@ and hold from sign-off's slack check alone, DRC from the router.
   the floorplan target check with spares failed on a layout with one spare
   group removed, and the scan netlist step failed with a spare flop in a
   chain (``r16_spare_cells.rst``).
+- The floorplan, spare and scan netlist checks, moved to the layout tool,
+  each failed on a broken copy of a layout (``tools/README.rst``,
+  section 2).
+- The grade's spare check failed on its first layout with a cell 115.8 um
+  from a spare flop, and its skew check on a later one with link-in
+  registers 0.28 ns after the clock's mean (``r20_speed_grade_closure.rst``).
