@@ -1111,7 +1111,7 @@ order and two-cycle pass-through are those of revision B, bit for bit.
 ``clk_cfg`` stays at 50 MHz and scan shift at 20 MHz, and the uncertainties,
 derates, drivers, loads and port budgets in nanoseconds are unchanged. The
 grade is built from revision B's sources with its own patches of the
-constraints and two layout steps of its own (section 14.5), and is signed
+constraints and three layout steps of its own (section 14.5), and is signed
 off as a third level beside revisions A and B.
 
 14.1 Cycle budgets
@@ -1213,12 +1213,13 @@ step limiter                       +1.864   +0.365  +0.847  +0.894  +0.463
 input ports                        +2.232   +0.387  +0.181  +1.006  +0.825
 =================================  =======  ======  ======  ======  ==========
 
-The reciprocal loop is logic: its 30 cells take 4.88 ns without wires and
-5.72 ns routed, and the wires themselves add under 0.01 ns. The other
-0.84 ns is the load of the placed wires on the cells, and the clock adds
-0.22 ns more, since its capture register is clocked ahead of its launch
-register. The same loop took 5.94 ns in revision B's released layout, so
-placement moves it by about 0.2 ns here. The MAC and lane control paths
+The reciprocal loop is logic: its worst path takes 4.88 ns in its cells
+without wires and 5.72 ns routed, and the wires themselves add under
+0.01 ns. The other 0.84 ns is the load of the placed wires on the cells.
+Launch and capture share one clock gate, so the clock costs 0.02 ns, the
+derates on the shared clock path less the reconvergence credit. The same
+loop took 5.94 ns in revision B's released layout, so placement moves it
+by about 0.2 ns here. The MAC and lane control paths
 lose about 1.2 ns of load at placement, which repair at the clock tree
 recovers. The SRAM read path carries no logic, and its slack is set by
 clock to DOUT, the capture flop's setup and the skew between them.
@@ -1279,6 +1280,7 @@ figures come from run r20, and revision B's from run r17.
 ==================================  ====================  ====================
 Figure                              Revision B            Speed grade
 ==================================  ====================  ====================
+setup and hold slack, sign-off      +0.701, +0.026 ns     +0.156, +0.037 ns
 cells after synthesis               51,471                51,943
 cells after routing                 60,325                61,762
 standard-cell area, final           951,889 um2           960,344 um2
@@ -1290,6 +1292,8 @@ power, workload, typical            23.9 mW               26.3 mW
 static IR drop, worst rail          0.111%                0.161%
 ==================================  ====================  ====================
 
-The placed utilization without spares stays within the floorplan check's
-58%. Power rises by 10% with the clock, and the static drop stays far
-below 3%.
+The grade's worst setup path selects a MAC operand in lane 2, from the
+schedule register ``slot_q[28]`` to a partial-product register. The
+placed utilization without spares stays within the floorplan check's 58%.
+Power rises by 10% with the clock, and the static drop stays far below
+3%.

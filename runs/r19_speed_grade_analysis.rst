@@ -98,7 +98,7 @@ SRAM read       5.580   -      0.001  0.139  0.327  0.210        +0.409
 ==============  ======  =====  =====  =====  =====  ===========  ======
 
 The reciprocal's worst routed path runs from ``operand_a_q[0]`` to
-``operand_a_q[23]`` of lane 2 through 38 cells. Its delay divides by
+``operand_a_q[23]`` of lane 2 through 31 cells. Its delay divides by
 function as in the following table.
 
 ====================================================  =====  ===========
