@@ -112,6 +112,27 @@ operand select into the register                      5      0.562
 data path                                             31     5.725
 ====================================================  =====  ===========
 
+The one path that missed at placement selects a MAC operand in lane 2,
+from the schedule register ``u_ctrl.slot_q[28]`` to a partial-product
+register of MAC B, through 22 cells. Its delay divides as in the following
+table.
+
+====================================================  =====  ===========
+Segment                                               Cells  Delay (ns)
+====================================================  =====  ===========
+clock to Q                                            1      0.411
+slot decode, to the buffer                            4      0.748
+operand select                                        7      1.476
+partial-product sum, to the xnor                      5      1.261
+last five cells into the register                     5      2.108
+wires                                                 -      0.028
+data path                                             22     6.032
+====================================================  =====  ===========
+
+The last two cells drive 0.111 and 0.027 pF across to the partial-product
+register and take 1.24 ns, so the miss is placement. The repair after the
+tree sized and buffered them, and the path keeps +0.57 ns there.
+
 The loop is logic. Its wires add 3 ps, and their load 0.84 ns, and the
 same loop took 0.22 ns longer in revision B's released layout, which is
 the spread that placement alone gives here. The MAC, lane control and
