@@ -35,6 +35,9 @@ r18  c4f5699 [10]  3      routed       +0.609    0         +0.044     0         
 r19  c4f5699 B     3      timed [11]   +0.017    0         +0.026     0 [8]     0    951,889      60,325 [5]  r19_speed_grade_analysis.rst
 r19  dbbfaaf G     3      routed       +0.367    0         +0.064     14 [6]    0    963,648      61,764 [5]  r19_speed_grade_analysis.rst
 r20  501a8c7 G     3      record [12]  +0.156    0         +0.037     9 [6]     0    960,344      61,762 [5]  r20_speed_grade_closure.rst
+r21  4989b2b       3      signed off   +0.286    0         +0.045     1 [6]     0    886,777      56,354 [5]  r21_release_1_2.rst
+r21  4989b2b B     3      signed off   +0.701    0         +0.026     0 [8]     0    951,889      60,325 [5]  r21_release_1_2.rst
+r21  4989b2b G     3      signed off   +0.156    0         +0.037     9 [6]     0    960,344      61,762 [5]  r21_release_1_2.rst
 ===  ============  =====  ===========  ========  ========  =========  ========  ===  ===========  ==========  ==============================
 
 [1] overflowed gcell edges of a trial global route outside the flow, 109 of
