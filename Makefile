@@ -142,7 +142,8 @@ export SDC_FUNC SDC_SHIFT SDC_DIR SYNTH_DIR SYNTH_NETLIST FLOW_DIR FLOORPLAN_TCL
 
 .PHONY: all synth floorplan place stitch spares cts route finish gds equivalence early clean cases model-test \
         check-floorplan check-spares signoff-ci ci picture picture-final picture-congestion picture-units signoff signoff-one views \
-        revb-sources revb-model-test revb150-sources revb150-model-test path-groups
+        revb-sources revb-model-test revb150-sources revb150-model-test revb4l-sources revb4l-model-test \
+        revb4l-base revb4l-feed-points path-groups route-trial
 
 all: place
 
@@ -290,7 +291,7 @@ ci: model-test signoff-ci place check-floorplan equivalence early finish check-s
     revb150-model-test revb150-signoff-ci
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(EQUIV_DIR) $(EARLY_DIR) $(REVB) $(REVB150)
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(EQUIV_DIR) $(EARLY_DIR) $(REVB) $(REVB150) $(REVB4L)
 
 # =============================================================================
 # Revision B
@@ -324,7 +325,7 @@ revb-model-test: $(REVB_SRC)/patched
 	cd $(REVB_SRC) && python3 -m pytest -q model/test_model.py
 
 # Revision B's layout starts from revision A's final layout
-REVB_LAYOUT := floorplan place stitch spares cts route finish gds signoff-one check-floorplan check-spares early \
+REVB_LAYOUT := route-trial floorplan place stitch spares cts route finish gds signoff-one check-floorplan check-spares early \
                equivalence picture picture-final picture-congestion picture-units views base-layers-digest \
                check-base-layers path-groups
 $(addprefix revb-,$(REVB_LAYOUT)): $(FINAL_DEF)
@@ -371,6 +372,56 @@ revb150-%: $(REVB150_SRC)/patched
 	  FROZEN_DEF=$(REVB_FINAL_DEF) SIGNOFF_CONFIG=signoff/$(TOP)_revb_150.toml \
 	  BASE_LAYERS_DIGEST=checks/base_layers/$(TOP)-revb-150.txt \
 	  CHECK_UTIL_MAX=$(REVB_UTIL_MAX) BENCH_PERIOD=6.666
+
+# =============================================================================
+# Four-lane derivative of revision B
+# =============================================================================
+
+# The derivative is revision B at four lanes. Its patches in eco/ go onto a
+# copy of revision B's patched sources, the model's generator then writes the
+# vectors at four lanes into that copy, and any target runs on it as
+# revb4l-TARGET, in build/revb4l, in an outline of its own with revision B's
+# pin edges and order.
+REVB4L         := $(BUILD)/revb4l
+REVB4L_SRC     := $(REVB4L)/src
+REVB4L_PATCHES := eco/revb4l_lanes.patch
+
+revb4l-sources: $(REVB4L_SRC)/patched
+
+$(REVB4L_SRC)/patched: $(REVB_SRC)/patched $(REVB4L_PATCHES)
+	$(call patched_copy,$(REVB4L_SRC),$(addprefix $(REVB_SRC)/,rtl tb model tests),$(REVB4L_PATCHES))
+	rm -f $(REVB4L_SRC)/tests/cases/*.hex
+	cd $(REVB4L_SRC) && python3 model/gen_cases.py --out tests/cases --lanes 4 || { rm -f $@; exit 1; }
+
+revb4l-model-test: $(REVB4L_SRC)/patched
+	cd $(REVB4L_SRC) && python3 -m pytest -q model/test_model.py
+
+# Revision A's RTL at four lanes, synthesized once and sized by revision A's
+# floorplan, whose outline the derivative takes as fixed numbers
+REVB4L_BASE     := $(REVB4L)/base
+REVB4L_BASE_SRC := $(REVB4L_BASE)/src
+
+$(REVB4L_BASE_SRC)/patched: $(REVB4L_PATCHES) $(FROZEN_SOURCES)
+	$(call patched_copy,$(REVB4L_BASE_SRC),rtl,$(REVB4L_PATCHES))
+
+revb4l-base: $(REVB4L_BASE_SRC)/patched
+	$(MAKE) floorplan BUILD=$(REVB4L_BASE) RTL_DIR=$(REVB4L_BASE_SRC)/rtl
+
+# Supply feed points of the derivative's outline, written from its floorplan
+revb4l-feed-points: $(REVB_FINAL_DEF)
+	$(MAKE) revb4l-floorplan
+	$(PYTHON_EXE) flow/feed_points.py $(REVB4L)/flow/floorplan.def signoff/$(TOP)_revb_4l_supply.toml \
+	  --level "four-lane derivative"
+
+$(addprefix revb4l-,$(REVB_LAYOUT)): $(REVB_FINAL_DEF)
+
+revb4l-%: $(REVB4L_SRC)/patched
+	$(MAKE) $* BUILD=$(REVB4L) RTL_DIR=$(REVB4L_SRC)/rtl TB_DIR=$(REVB4L_SRC)/tb \
+	  FLOORPLAN_TCL=eco/revb4l_floorplan.tcl SPARES_HOOK=eco/revb150_spares.tcl CTS_HOOK=eco/revb4l_port_clock.tcl \
+	  PICTURE_LEVEL="four-lane derivative" \
+	  FROZEN_DEF=$(REVB_FINAL_DEF) SIGNOFF_CONFIG=signoff/$(TOP)_revb_4l.toml \
+	  BASE_LAYERS_DIGEST=checks/base_layers/$(TOP)-revb-4l.txt \
+	  CHECK_UTIL_MAX=$(REVB_UTIL_MAX)
 
 include tools/flow.mk
 include tools/sim.mk

@@ -2,7 +2,7 @@
 # nlsolver.toml : sign-off configuration of revision A
 # =============================================================================
 
-include = ["signoff/nlsolver.limits.toml", "signoff/nlsolver_common.toml"]
+include = ["signoff/nlsolver.limits.toml", "signoff/nlsolver_common.toml", "signoff/nlsolver_released.toml"]
 design  = "design.json"
 
 [files]

@@ -2,7 +2,7 @@
 # nlsolver_revb.toml : sign-off configuration of revision B
 # =============================================================================
 
-include = ["signoff/nlsolver.limits.toml", "signoff/nlsolver_common.toml"]
+include = ["signoff/nlsolver.limits.toml", "signoff/nlsolver_common.toml", "signoff/nlsolver_released.toml"]
 name    = "nlsolver-revb"
 design  = "eco/design.json"
 

@@ -2,7 +2,7 @@
 # nlsolver_revb_150.toml : sign-off of revision B at 150 MHz
 # =============================================================================
 
-include = ["signoff/nlsolver-revb-150.limits.toml", "signoff/nlsolver_common.toml"]
+include = ["signoff/nlsolver-revb-150.limits.toml", "signoff/nlsolver_common.toml", "signoff/nlsolver_released.toml"]
 name    = "nlsolver-revb-150"
 design  = "eco/revb150_design.json"
 

@@ -107,3 +107,19 @@ path-groups:
 	  PATH_DB=$$db PATH_WIRES=$$wires PATH_REPORT=$(FLOW_DIR)/reports/path_groups_$(PATH_STAGE).rpt \
 	  laypnr -exit flow/path_groups.tcl > $(FLOW_DIR)/path_groups.log 2>&1 || { tail -5 $(FLOW_DIR)/path_groups.log; exit 1; }
 	$(PYTHON_EXE) flow/path_summary.py $(FLOW_DIR)/reports/path_groups_$(PATH_STAGE).rpt | tee $(FLOW_DIR)/reports/path_groups_$(PATH_STAGE)_summary.rpt
+
+# Global route of the clock tree's database, or TRIAL_STAGE=placed, without
+# detailed routing
+TRIAL_STAGE ?= cts
+route-trial:
+	TRIAL_DB=$(FLOW_DIR)/$(TRIAL_STAGE).odb laypnr -exit flow/route_trial.tcl > $(FLOW_DIR)/route_trial.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/route_trial.log; exit 1; }
+	grep -E "^(Total|Metal[0-9]) |Total overflow|overflow" $(FLOW_DIR)/route_trial.log | tail -12
+	cat $(FLOW_DIR)/reports/route_trial_wns.rpt
+
+# Distance of each SRAM's read-data flops from its pins
+capture-distance: $(FINAL_ODB)
+	DISTANCE_DB=$(FINAL_ODB) DISTANCE_REPORT=$(FLOW_DIR)/reports/capture_distance.rpt \
+	  laypnr -exit flow/capture_distance.tcl > $(FLOW_DIR)/capture_distance.log 2>&1 \
+	  || { tail -5 $(FLOW_DIR)/capture_distance.log; exit 1; }
+	cat $(FLOW_DIR)/reports/capture_distance.rpt

@@ -16,6 +16,7 @@ SIM_MODELS   ?= tb/models/sg13g2_slgcp_1.v \
 
 BENCH_DIR      ?= build/tb
 BENCH_PERIOD   ?= 7.35
+BENCH_ARGS     ?=
 BENCH_SOURCES  := $(RTL_FILES) $(TB_FILES) $(SIM_MODELS)
 
 # =============================================================================
@@ -63,4 +64,4 @@ endef
 .PHONY: bench
 
 bench: $(POPPY_DIR)/files.f
-	$(call bench_runs,$(POPPY_DIR),$(POPPY) sim -f $(POPPY_DIR)/files.f $(POPPY_FLAGS) --seed $$seed $$args +period_ns=$(BENCH_PERIOD))
+	$(call bench_runs,$(POPPY_DIR),$(POPPY) sim -f $(POPPY_DIR)/files.f $(POPPY_FLAGS) --seed $$seed $$args +period_ns=$(BENCH_PERIOD) $(BENCH_ARGS))

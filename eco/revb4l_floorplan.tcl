@@ -1,0 +1,231 @@
+# =============================================================================
+# revb4l_floorplan.tcl : four-lane outline with revision B's pin order
+# =============================================================================
+
+source flow/setup.tcl
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# =============================================================================
+# Outline
+# =============================================================================
+
+# Revision A's RTL at four lanes, sized by revision A's floorplan rule (51%
+# of the core left free by the ten macros, aspect 2:1), gives a core of
+# 2302.08 x 1149.12 um and a die 1,201 um2 over the specification's die area.
+# The core is three site columns narrower, so the base netlist stands at
+# 51.1% either way. The numbers are fixed here, since the netlist loaded is
+# revision B's and larger.
+set core_width  2300.64
+set core_height 1149.12
+set margin_x    10.08
+set margin_y    11.34
+set die_width   [expr {$core_width + 2 * $margin_x}]
+set die_height  [expr {$core_height + 2 * $margin_y}]
+
+initialize_floorplan -site CoreSite \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# Tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_pitch 0.48 -y_pitch 0.42 -x_offset 0 -y_offset 0
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Cells past the macro ends at 35% at most, as in revision B: half density
+# overflowed global routing at the Thevenin banks' corners
+set end_density 35
+source flow/macros.tcl
+
+# The legalizer keeps every cell out of a partial blockage, so a row piece
+# that lies inside an end band, to within a site, can never hold one. Between the east
+# pair and the core edge that is the whole strip, 337 um tall, and the spare
+# cover asked for a group there that legalizing moved 140 um away.
+set removed 0
+foreach row [$block getRows] {
+  set box  [$row getBBox]
+  set site [[$row getSite] getWidth]
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] || [$blockage getMaxDensity] >= 100} {
+      continue
+    }
+    set band [$blockage getBBox]
+    if {[$box xMin] > [$band xMin] - $site && [$box xMax] < [$band xMax] + $site &&
+        [$box yMin] >= [$band yMin] && [$box yMax] <= [$band yMax]} {
+      odb::dbRow_destroy $row
+      incr removed
+      break
+    }
+  }
+}
+puts "Rows inside end bands: $removed removed"
+
+# =============================================================================
+# Pins
+# =============================================================================
+
+# Sides and bands as in revision A's floorplan: both links and the
+# pass-through input west, the pass-through output east, the rest north in
+# the channel between the north row's macros
+set west_pins  {}
+set east_pins  {}
+set north_pins {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[regexp {^(lin_|lout_|pt_in)} $name]} {
+    lappend west_pins $name
+  } elseif {[regexp {^pt_out} $name]} {
+    lappend east_pins $name
+  } else {
+    lappend north_pins $name
+  }
+}
+
+set row_span [expr {$tall + $halo}]
+exclude_io_pin_region -region left:0-[expr {$core_y0 + $row_span}]
+exclude_io_pin_region -region left:[expr {$core_y1 - $row_span}]-$die_height
+exclude_io_pin_region -region right:0-[expr {$core_y0 + $row_span}]
+exclude_io_pin_region -region right:[expr {$core_y1 - $row_span}]-$die_height
+
+set clock_x [expr {($channel_x0 + $channel_x1) / 2}]
+set_io_pin_constraint -pin_names {clk_core clk_cfg} -region top:[expr {$clock_x - 10}]-[expr {$clock_x + 10}]
+set_io_pin_constraint -pin_names [lsearch -all -inline -not -regexp $north_pins {^clk_}] \
+  -region top:[expr {$channel_x0 + 5}]-[expr {$channel_x1 - 5}]
+
+# Pass-through band above the upper middle macros' pin bands, clear of every
+# macro from west to east
+set pass_y0 [expr {$upper_y + $tall + $halo + $pin_band + $halo}]
+set pass_y1 [expr {$north_y - $halo}]
+set pass_in [lsort -dictionary [lsearch -all -inline $west_pins {pt_in*}]]
+set links   [lsearch -all -inline -not $west_pins {pt_in*}]
+set_io_pin_constraint -pin_names $pass_in -region left:$pass_y0-$pass_y1
+set_io_pin_constraint -pin_names $links   -region left:[expr {$core_y0 + $row_span}]-$pass_y0
+set_io_pin_constraint -pin_names $east_pins -region right:$pass_y0-$pass_y1
+
+set mirrored {}
+foreach pin $pass_in {
+  lappend mirrored $pin [string map {pt_in pt_out} $pin]
+}
+set_io_pin_constraint -pin_names $pass_in -group -order
+set_io_pin_constraint -mirrored_pins $mirrored
+
+set_io_pin_constraint -group -order -pin_names [concat {lin_ready lin_valid lin_first} \
+  [lsort -dictionary [lsearch -all -inline $west_pins {lin_topo*}]] \
+  [lsort -dictionary [lsearch -all -inline $west_pins {lin_data*}]]]
+set_io_pin_constraint -group -order -pin_names [concat {lout_ready lout_valid lout_first} \
+  [lsort -dictionary [lsearch -all -inline $west_pins {lout_nconv*}]] \
+  [lsort -dictionary [lsearch -all -inline $west_pins {lout_data*}]]]
+
+place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance 10
+
+# =============================================================================
+# Revision B's pin order
+# =============================================================================
+
+# The placer orders the north pins by this netlist's wires. Each edge's pin
+# places are kept and handed out again in revision B's order along the edge,
+# so that every pin keeps its edge and its rank there.
+proc edge_of {x y width height} {
+  set distances [list west $x east [expr {$width - $x}] south $y north [expr {$height - $y}]]
+  set nearest [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+  if {[dict get $distances $nearest] > 2000} {
+    error "pin at ($x, $y) lies on no edge"
+  }
+  return $nearest
+}
+
+# Pins of revision B's final layout by edge, from its DEF
+set frozen [open $::env(FROZEN_DEF) r]
+set frozen_text [read $frozen]
+close $frozen
+regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $frozen_text -> frozen_width frozen_height
+regexp {\nPINS \d+ ;(.*?)\nEND PINS} $frozen_text -> frozen_pins
+set frozen_order [dict create]
+foreach {match name body} [regexp -all -inline {\n\s*- (\S+) \+ NET \S+([^;]*;)} $frozen_pins] {
+  if {[string match "*SPECIAL*" $body]} {
+    continue
+  }
+  if {![regexp {\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)} $body -> x y]} {
+    error "revision B's pin $name is not placed"
+  }
+  set edge [edge_of $x $y $frozen_width $frozen_height]
+  set along [expr {$edge in {west east} ? $y : $x}]
+  dict lappend frozen_order $edge [list $name $along]
+}
+
+# This layout's places by edge, each with its layer and box
+set width_dbu  [expr {round($die_width * $dbu)}]
+set height_dbu [expr {round($die_height * $dbu)}]
+set places [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set bpin [lindex [$bterm getBPins] 0]
+  set box  [lindex [$bpin getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set edge  [edge_of $x $y $width_dbu $height_dbu]
+  set along [expr {$edge in {west east} ? $y : $x}]
+  dict lappend places $edge [list $along [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Each name of an edge takes that edge's place of the same rank
+set assigned [dict create]
+foreach edge [lsort [dict keys $frozen_order]] {
+  set names [lmap entry [lsort -integer -index 1 [dict get $frozen_order $edge]] {lindex $entry 0}]
+  if {![dict exists $places $edge]} {
+    error "no pin placed on the $edge edge, where revision B has [llength $names]"
+  }
+  set slots [lsort -integer -index 0 [dict get $places $edge]]
+  if {[llength $slots] != [llength $names]} {
+    error "[llength $slots] pins on the $edge edge, where revision B has [llength $names]"
+  }
+  foreach name $names slot $slots {
+    dict set assigned $name [lrange $slot 1 end]
+  }
+}
+set ports 0
+foreach edge [dict keys $places] {
+  incr ports [llength [dict get $places $edge]]
+}
+if {[dict size $assigned] != $ports} {
+  error "revision B has [dict size $assigned] signal pins, this netlist $ports ports"
+}
+
+set tech [$db getTech]
+foreach name [dict keys $assigned] {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "revision B's pin $name is no port here"
+  }
+  lassign [dict get $assigned $name] layer x0 y0 x1 y1
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+  $bpin setPlacementStatus PLACED
+}
+puts "Pin order: [dict size $assigned] pins in revision B's order"
+
+# =============================================================================
+# Scan flops and grid
+# =============================================================================
+
+source flow/scan.tcl
+source flow/pdn.tcl
+
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+source flow/regions.tcl
