@@ -82,7 +82,7 @@ BENCH_DIR     := $(BUILD)/tb
 # revision A's final layout
 FLOORPLAN_TCL ?= flow/floorplan.tcl
 FROZEN_DEF    ?=
-FLOW_SCRIPTS  := flow/setup.tcl $(FLOORPLAN_TCL) flow/macros.tcl flow/regions.tcl flow/pdn.tcl flow/scan.tcl
+FLOW_SCRIPTS  := flow/setup.tcl $(FLOORPLAN_TCL) flow/macros.tcl flow/pins.tcl flow/regions.tcl flow/pdn.tcl flow/scan.tcl
 # Edits of one level to the placed spares and to the built clock tree
 SPARES_HOOK   ?=
 CTS_HOOK      ?=
@@ -143,7 +143,7 @@ export SDC_FUNC SDC_SHIFT SDC_DIR SYNTH_DIR SYNTH_NETLIST FLOW_DIR FLOORPLAN_TCL
 .PHONY: all synth floorplan place stitch spares cts route finish gds equivalence early clean cases model-test \
         check-floorplan check-spares signoff-ci ci picture picture-final picture-congestion picture-units signoff signoff-one views \
         revb-sources revb-model-test revb150-sources revb150-model-test revb4l-sources revb4l-model-test \
-        revb4l-base revb4l-feed-points path-groups route-trial
+        revb4l-base revb4l-feed-points path-groups route-trial capture-distance
 
 all: place
 
@@ -284,11 +284,15 @@ views: $(VIEW_DIR)/$(TOP).lef
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci
 
-# Revision B's flow reads revision A's final layout, so CI takes revision A
-# to its final DEF, and checks its spares and base layers on the way
+# Revision B's flow reads revision A's final layout, and the speed grade's
+# and the derivative's read revision B's, so CI takes both to their final
+# DEF and checks their spares and base layers on the way. Every level is
+# placed and held to its constraints by the early sign-off.
 ci: model-test signoff-ci place check-floorplan equivalence early finish check-spares check-base-layers \
     revb-model-test revb-signoff-ci revb-place revb-check-floorplan revb-equivalence revb-early \
-    revb150-model-test revb150-signoff-ci
+    revb-finish revb-check-base-layers \
+    revb150-model-test revb150-signoff-ci revb150-place revb150-check-floorplan revb150-early \
+    revb4l-model-test revb4l-signoff-ci revb4l-place revb4l-check-floorplan revb4l-equivalence revb4l-early
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(EQUIV_DIR) $(EARLY_DIR) $(REVB) $(REVB150) $(REVB4L)
@@ -325,7 +329,7 @@ revb-model-test: $(REVB_SRC)/patched
 	cd $(REVB_SRC) && python3 -m pytest -q model/test_model.py
 
 # Revision B's layout starts from revision A's final layout
-REVB_LAYOUT := route-trial floorplan place stitch spares cts route finish gds signoff-one check-floorplan check-spares early \
+REVB_LAYOUT := route-trial capture-distance floorplan place stitch spares cts route finish gds signoff-one check-floorplan check-spares early \
                equivalence picture picture-final picture-congestion picture-units views base-layers-digest \
                check-base-layers path-groups
 $(addprefix revb-,$(REVB_LAYOUT)): $(FINAL_DEF)
@@ -421,7 +425,7 @@ revb4l-%: $(REVB4L_SRC)/patched
 	  PICTURE_LEVEL="four-lane derivative" \
 	  FROZEN_DEF=$(REVB_FINAL_DEF) SIGNOFF_CONFIG=signoff/$(TOP)_revb_4l.toml \
 	  BASE_LAYERS_DIGEST=checks/base_layers/$(TOP)-revb-4l.txt \
-	  CHECK_UTIL_MAX=$(REVB_UTIL_MAX)
+	  CHECK_UTIL_MAX=$(REVB_UTIL_MAX) BENCH_ARGS=+cases=$(REVB4L_SRC)/tests/cases
 
 include tools/flow.mk
 include tools/sim.mk

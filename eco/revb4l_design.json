@@ -61,18 +61,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=powerup",
-      "+test=masks",
-      "+test=limits",
-      "+test=swap",
-      "+test=tablewrite",
-      "+test=stalls +seed=7",
-      "+test=core_reset",
-      "+test=cfg_reset",
-      "+test=framing",
-      "+test=registers",
-      "+test=limiter"
+      "+test=workload +cases=build/revb4l/src/tests/cases",
+      "+test=powerup +cases=build/revb4l/src/tests/cases",
+      "+test=masks +cases=build/revb4l/src/tests/cases",
+      "+test=limits +cases=build/revb4l/src/tests/cases",
+      "+test=swap +cases=build/revb4l/src/tests/cases",
+      "+test=tablewrite +cases=build/revb4l/src/tests/cases",
+      "+test=stalls +seed=7 +cases=build/revb4l/src/tests/cases",
+      "+test=core_reset +cases=build/revb4l/src/tests/cases",
+      "+test=cfg_reset +cases=build/revb4l/src/tests/cases",
+      "+test=framing +cases=build/revb4l/src/tests/cases",
+      "+test=registers +cases=build/revb4l/src/tests/cases",
+      "+test=limiter +cases=build/revb4l/src/tests/cases"
     ],
     "timescale": "1ns/1ps"
   },
