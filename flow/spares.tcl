@@ -298,35 +298,41 @@ proc place_group {row_sets x y} {
     }
     set width [expr {max($width, $row_width)}]
   }
-  foreach first {-1 -2 0 -3 1 -4 2 -5 3 -6 4} {
-    set rows {}
-    for {set k 0} {$k < [llength $row_sets]} {incr k} {
-      lappend rows [row_holding $x [expr {$y + ($first + $k) * $height}]]
-    }
-    if {"" in $rows} {
-      continue
-    }
-    set low    [tcl::mathfunc::max {*}[lmap row $rows {expr {[[$row getBBox] xMin] + $width / 2}}]]
-    set high   [tcl::mathfunc::min {*}[lmap row $rows {expr {[[$row getBBox] xMax] - $width / 2}}]]
-    set centre [expr {min(max($x, $low), $high)}]
-    set bottom [[[lindex $rows 0] getBBox] yMin]
-    set top    [expr {$bottom + [llength $rows] * $height}]
-    set clear  [expr {$low <= $high}]
-    foreach taken $group_boxes {
-      lassign $taken x0 y0 x1 y1
-      if {$centre - $width / 2 < $x1 && $x0 < $centre + $width / 2 && $bottom < $y1 && $y0 < $top} {
-        set clear 0
+  # Where every row offset meets another group, the group moves east or west
+  # by its own width and a row height at a time
+  set step [expr {$width + $height}]
+  foreach shift {0 -1 1 -2 2} {
+    set x_try [expr {$x + $shift * $step}]
+    foreach first {-1 -2 0 -3 1 -4 2 -5 3 -6 4} {
+      set rows {}
+      for {set k 0} {$k < [llength $row_sets]} {incr k} {
+        lappend rows [row_holding $x_try [expr {$y + ($first + $k) * $height}]]
       }
+      if {"" in $rows} {
+        continue
+      }
+      set low    [tcl::mathfunc::max {*}[lmap row $rows {expr {[[$row getBBox] xMin] + $width / 2}}]]
+      set high   [tcl::mathfunc::min {*}[lmap row $rows {expr {[[$row getBBox] xMax] - $width / 2}}]]
+      set centre [expr {min(max($x_try, $low), $high)}]
+      set bottom [[[lindex $rows 0] getBBox] yMin]
+      set top    [expr {$bottom + [llength $rows] * $height}]
+      set clear  [expr {$low <= $high}]
+      foreach taken $group_boxes {
+        lassign $taken x0 y0 x1 y1
+        if {$centre - $width / 2 < $x1 && $x0 < $centre + $width / 2 && $bottom < $y1 && $y0 < $top} {
+          set clear 0
+        }
+      }
+      if {!$clear} {
+        continue
+      }
+      foreach row $rows insts $row_sets {
+        place_in_row $row $insts $centre
+      }
+      lappend group_boxes [list [expr {$centre - $width / 2 - $height}] [expr {$bottom - $height}] \
+        [expr {$centre + $width / 2 + $height}] [expr {$top + $height}]]
+      return
     }
-    if {!$clear} {
-      continue
-    }
-    foreach row $rows insts $row_sets {
-      place_in_row $row $insts $centre
-    }
-    lappend group_boxes [list [expr {$centre - $width / 2 - $height}] [expr {$bottom - $height}] \
-      [expr {$centre + $width / 2 + $height}] [expr {$top + $height}]]
-    return
   }
   error "no four rows hold spare group $row_sets at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] um"
 }
