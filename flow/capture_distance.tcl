@@ -2,8 +2,8 @@
 # capture_distance.tcl : SRAM read-data flops' distance from their pins
 # =============================================================================
 
-# Each read-data pin is followed through repair buffers and inverters to its
-# flop, and the Manhattan distance from the pin to the flop's data pin is
+# Each read-data pin is followed through repair buffers and inverters, past
+# antenna diodes, to its flop, and the Manhattan distance from the pin to the flop's data pin is
 # reported, mean and largest for each macro.
 read_db $::env(DISTANCE_DB)
 
@@ -45,6 +45,8 @@ foreach macro [lsort -dictionary -command {apply {{a b} {string compare [$a getN
           lappend distances [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
           lappend nets [[$inst getFirstOutput] getNet]
+        } elseif {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+          continue
         } else {
           error "[$macro getName]: [$inst getName] between a read pin and its flop"
         }

@@ -33,7 +33,7 @@ reason = "cfg_addr is a byte address whose two low bits the word-wide register p
 # Power ------------------------------------------------------------------------
 
 [power]
-workload = "test=workload,cases=build/revb4l/src/tests/cases"
+workload = "test=workload,cases=cases"
 
 # Frozen pin order --------------------------------------------------------------
 
