@@ -255,6 +255,7 @@ signoff:
 	$(MAKE) signoff-one || status=1; \
 	$(MAKE) revb-signoff-one || status=1; \
 	$(MAKE) revb150-signoff-one || status=1; \
+	$(MAKE) revb4l-signoff-one || status=1; \
 	exit $$status
 
 # One revision: whole sign-off of its configuration, own checks and views

@@ -280,3 +280,40 @@ L3    The own floorplan and skew checks ran     low             The floorplan, s
                                                                 resistance.
 ====  ========================================  ==============  ========================================  ==================================================
 
+
+8. Four-lane derivative
+=======================
+
+The findings on the plan for the four-lane derivative of revision B and on
+release 1.2, their severity, the fix and the covering test or run are listed
+in the following table.
+
+====  ========================================  ==============  ========================================  ==================================================
+Id    Failing case                              Severity        Fix                                       Covered by
+====  ========================================  ==============  ========================================  ==================================================
+D1    The released floorplan sizes the core     high            Revision A's RTL at four lanes is         run r22 (core 2300.64 x 1149.12 um, die
+      from the netlist it loads, which is                       synthesized and sized by revision A's     2,719,513 um2, 51.1% and 55.2%); the
+      revision B's in the derivative: 51% on                    floorplan once, as a recorded run, and    derivative's floorplan target check and
+      its cells gives a die of 2.88 mm2 and                     the core and die are fixed numbers in     die_area_um2 in its sign-off (run r24)
+      no room for the drop. On the base                         the derivative's floorplan. The rule's
+      netlist the die rounds to within one                      own rounding gave 1,201 um2 over the
+      site column of the goal.                                  goal with the current RTL, so the core
+                                                                is three site columns narrower.
+D2    Half density past the macro ends          medium          Every end band, the east pair's           run r23 (6 edges one track over the adjusted
+      overflowed revision B's global route at                   included, takes cells at 35% at most.     capacity, none short of tracks, and its
+      the Thevenin banks' corners, and the                      Row pieces that lie inside an end band    congestion map); run r24 (2 such edges)
+      derivative adds a second back-to-back                     are removed, since the legalizer keeps
+      pair at the east end.                                     every cell out of them.
+D3    Revision B's port step trigger of         medium          The derivative's port step moves a gate   sign-off's port-register skew and the own skew
+      0.12 ns let the grade's link-in                           up the tree from 0.05 ns late             check on the routed layout (runs r23 and r24)
+      registers reach 0.28 ns after the mean                    (``eco/revb4l_port_clock.tcl``).
+      once routed, and the derivative's
+      link-in group grows by a fourth slot.
+G1    CI ran the early sign-off on revisions    medium          CI places the grade and the derivative    ``make ci`` (README, section on CI)
+      A and B only, where the requirements                      as well and runs the early sign-off on
+      ask for it on every level.                                each placed DEF.
+G2    The flow's slack differs from             low             Each closure record of the derivative     runs r23 and r24
+      sign-off's by up to 0.15 ns, so a                         gives both figures, and a layout that
+      layout that looks closed in the flow                      looks closed is judged by sign-off's
+      may not be.                                               timing checks.
+====  ========================================  ==============  ========================================  ==================================================

@@ -52,6 +52,7 @@ stable until it is transferred.
 Beat b of a frame carries element b+1 of every group: group g in
 ``lin_data[24g+23:24g]``, Q3.20. ``lin_first`` is high on beat 0 only, and
 ``lin_topo`` is read on beat 0 only. With LANES = 3, group 3 is ignored.
+The four-lane derivative reads it as lane 3's group.
 
 ``lin_ready`` is high only in the cycles that section 3.2 of the
 specification allows. It falls at the edge that accepts beat 2 of a frame,
@@ -108,7 +109,8 @@ Address  Name        Type  Reset       Fields
 =======  ==========  ====  ==========  =============================================
 0x0000   ID          RO    see fields  [31:16] 0x4E4C, [15:8] revision (0x0A for
                                        revision A, 0x0B for revision B),
-                                       [7:0] LANES
+                                       [7:0] LANES (3, or 4 in the four-lane
+                                       derivative)
 0x0004   RSTAT       RO    0           [0] CORE_RESET: 1 while the clk_core domain
                                        is in reset, as seen through a synchronizer
 0x0010   CTRL        RW    0x00000030  [0] ENABLE, [1] SWAP (write 1 requests a
