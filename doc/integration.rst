@@ -5,8 +5,9 @@ nlsolver: integration notes
 1. Block
 ========
 
-nlsolver is delivered as a hard block in two revisions and a speed grade of
-revision B (section 11), each with GDS, LEF, Liberty for the slow, typical
+nlsolver is delivered as a hard block in two revisions, a speed grade of
+revision B (section 11) and a four-lane derivative of revision B in an
+outline of its own (section 12), each with GDS, LEF, Liberty for the slow, typical
 and fast corners, a gate netlist, SPEF of each corner and the SDC of each
 mode. Its function, ports and registers are given
 in the specification and the interface document. This note lists what the
@@ -274,3 +275,62 @@ fast     clk_cfg     0.147 to 0.176
 
 Power rises with the clock, 10% above revision B on the same workload, and
 the chip's supply assumption of section 5 holds unchanged.
+
+12. Four-lane derivative
+========================
+
+The four-lane derivative is revision B's function at four lanes, for a
+chip that solves four coupled groups, twelve elements a step. It is not a
+drop-in for revision B: its outline is larger and its pins stand at other
+positions, though every pin keeps its name, its edge and its order along
+that edge, which sign-off's frozen check compares with revision B's final
+layout. The host tells it from revision B by ID, which reads 0x4E4C0B04
+(lane field 4). Group 3 travels in ``lin_data[95:72]`` and
+``lout_data[95:72]``, and ``lout_nconv[3]`` flags it. The register map is
+revision B's, with lane 3's table windows, SEGCNT3 and EMASK bits [11:9] in
+use (``doc/specification.rst``, section 15.1).
+
+The outline and the pin bands are given in the following table, in um from
+the die's lower-left corner. Pins use revision B's layers and shapes.
+
+=====================================  =========================  =========================
+Figure                                 Revision B                 Derivative
+=====================================  =========================  =========================
+die                                    2051.04 x 1039.50          2320.80 x 1171.80
+core                                   2030.88 x 1016.82          2300.64 x 1149.12
+link pins, west edge, y                524.58 to 705.18           532.14 to 704.34
+``pt_in``, west edge, y                717.78 to 878.22           846.30 to 1006.74
+``pt_out``, east edge, y               level with ``pt_in``       level with ``pt_in``
+north pins, x                          1068.96 to 1418.40         1213.92 to 1563.36
+clocks, north edge, x                  1234.08                    1379.04
+=====================================  =========================  =========================
+
+The north pins are revision B's, shifted east by 144.96 um. The ten SRAM
+macros stand as listed in the specification, section 15.6, and the chip's
+grid joins the block's TopMetal1 stripes as in section 5: 61 stripes, with
+180 VDD and 186 VSS feed points for straps every 200 um.
+
+The latency in cycles is revision B's: a step of three iterations in every
+lane takes 201 cycles (1.48 us) from the first beat in to the last beat
+out, an iteration 69 cycles, and the pass-through exactly 2 cycles. The
+clocks, modes, port budgets and the 0.25 ns port-register window are
+revision B's. The views are built by ``make revb4l-views`` in
+``build/revb4l/views``, with the spare map. The clock insertion delay
+inside the derivative, read from those views for a clock edge of zero
+transition, is given in the following table.
+
+=======  ==========  =====================
+Corner   Clock       Derivative (ns)
+=======  ==========  =====================
+slow     clk_core    0.838 to 1.047
+slow     clk_cfg     0.377 to 0.442
+typical  clk_core    0.532 to 0.664
+typical  clk_cfg     0.243 to 0.282
+fast     clk_core    0.364 to 0.453
+fast     clk_cfg     0.164 to 0.192
+=======  ==========  =====================
+
+The derivative draws 26.9 mW at the typical corner on sign-off's workload,
+against revision B's 23.9 mW, and its static drop with the feed points
+above is 0.108% on the worst rail (run r24). The chip's supply assumption
+of section 5 holds with the derivative's wider set of stripes.

@@ -60,15 +60,15 @@ is 1,201 um2 over the specification's 2,720,000 um2. The derivative's core
 is therefore three site columns narrower. The figures are listed in the
 following table.
 
-========================  ====================  ====================
-Figure                    Revision A's rule     Derivative
-========================  ====================  ====================
-core                      2302.08 x 1149.12 um  2300.64 x 1149.12 um
-die                       2322.24 x 1171.80 um  2320.80 x 1171.80 um
-die area                  2,721,201 um2         2,719,513 um2
-base netlist (A, 4 lanes) 51.1%                 51.1% (51.14)
-revision B at 4 lanes     55.2%                 55.2% (55.23)
-========================  ====================  ====================
+==========================  ====================  ====================
+Figure                      Revision A's rule     Derivative
+==========================  ====================  ====================
+core                        2302.08 x 1149.12 um  2300.64 x 1149.12 um
+die                         2322.24 x 1171.80 um  2320.80 x 1171.80 um
+die area                    2,721,201 um2         2,719,513 um2
+base netlist (A, 4 lanes)   51.1%                 51.1% (51.14)
+revision B at 4 lanes       55.2%                 55.2% (55.23)
+==========================  ====================  ====================
 
 The core and die are written as numbers into ``eco/revb4l_floorplan.tcl``.
 The die is 487 um2 under the goal, so a later change to revision A's RTL

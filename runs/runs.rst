@@ -38,6 +38,10 @@ r20  501a8c7 G     3      record [12]  +0.156    0         +0.037     9 [6]     
 r21  4989b2b       3      signed off   +0.286    0         +0.045     1 [6]     0    886,777      56,354 [5]  r21_release_1_2.rst
 r21  4989b2b B     3      signed off   +0.701    0         +0.026     0 [8]     0    951,889      60,325 [5]  r21_release_1_2.rst
 r21  4989b2b G     3      signed off   +0.156    0         +0.037     9 [6]     0    960,344      61,762 [5]  r21_release_1_2.rst
+r22  f895dc7 [13]  4      synthesized  -         -         -          -         -    1,033,424    62,777      r22_four_lane_synthesis.rst
+r22  f895dc7 D     4      synthesized  -         -         -          -         -    1,116,077    67,675      r22_four_lane_synthesis.rst
+r23  f895dc7 D     4      routed [14]  +0.609    0         +0.042     6 [6]     0    1,237,020    79,174 [5]  r23_four_lane_first_layout.rst
+r24  43d11b1 D     4      signed [15]  +0.447    0         +0.057     3 [6]     0    1,237,784    79,654 [5]  r24_four_lane_closure.rst
 ===  ============  =====  ===========  ========  ========  =========  ========  ===  ===========  ==========  ==============================
 
 [1] overflowed gcell edges of a trial global route outside the flow, 109 of
@@ -59,7 +63,12 @@ revision B's released layout timed by sign-off's timing checks against
 the speed grade's constraints at 6.666 ns. [12] sign-off of every check
 but DRC, LVS and mutants, which wrote the grade's record of figures. "G"
 marks the 150 MHz speed grade of revision B, whose routed slack in r19 is
-the flow's own extraction.
+the flow's own extraction. [13] revision A's RTL at LANES = 4, the
+derivative's outline basis; area with scan flops, from revision A's
+floorplan. "D" marks the four-lane derivative of revision B. [14] whole
+sign-off whose timing, DRC and LVS passed and whose function checks read
+three-lane vectors; its pin order failed. [15] every check passed, power
+and IR drop in a second run on the same layout.
 
 2. Other checks
 ===============
