@@ -1490,6 +1490,8 @@ capture flop's setup and the skew (section 11.6), and the worst SRAM read
 path of run r24 keeps +0.565 ns at placement. The capture flops are placed
 freely and lie 104 to 697 um from their macro's pins on average (run
 r24), since each feeds its lane's search compares and operand selects.
+Held in a band 35 um deep in front of each pin edge, they lay 85 to 119 um
+from the pins in a trial, at a cost of 0.22 ns of routed setup.
 
 The grid is revision B's: Metal1 rails, TopMetal1 stripes north-south at a
 pitch of 75.6 um as the block's supply pins, and Metal5 stripes over the

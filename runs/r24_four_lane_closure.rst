@@ -145,7 +145,36 @@ No attempt was made to hold the flops at the pins in this run: regions in
 front of the pin edges cost the grade 0.30 to 0.62 ns at placement (run
 r20).
 
-5. Not checked
+5. Trial: read flops held at the pins
+=====================================
+
+After the release run had started, the derivative was laid out once more
+in a scratch build folder with each SRAM's read-data flops held in a
+region 35 um deep in front of its pin edge, beyond the keep-out and the
+pin band, over the macro's width. Everything else was run r24's. The
+spare stage passed with 117 groups. The figures are compared in the
+following table; slack is the flow's own.
+
+==============================  ===============  ===============
+Figure                          r24              Trial
+==============================  ===============  ===============
+placed setup slack              +0.305 ns        +0.034 ns
+setup after the tree            +0.313 ns        +0.229 ns
+routed setup, slow              +0.503 ns        +0.279 ns
+routed hold, fast               +0.060 ns        +0.058 ns
+read flops from the pins, mean  104 to 697 um    85 to 119 um
+read flops from the pins, max   189 to 1118 um   177 to 281 um
+edges over adjusted capacity    3                3
+==============================  ===============  ===============
+
+The regions bring the flops to within the grade's distances at a cost of
+0.22 ns of routed setup, where the grade lost 0.30 to 0.62 ns at placement
+at 6.666 ns. The worst placed path of the trial selects a MAC operand in
+lane 2, from the schedule register ``slot_q[27]``. The trial was not
+signed off and is not part of release 1.3; it is left for the derivative's
+next layout.
+
+6. Not checked
 ==============
 
 The power and IR-drop checks of this sign-off stopped on the name of the
