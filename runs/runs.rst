@@ -42,6 +42,10 @@ r22  f895dc7 [13]  4      synthesized  -         -         -          -         
 r22  f895dc7 D     4      synthesized  -         -         -          -         -    1,116,077    67,675      r22_four_lane_synthesis.rst
 r23  f895dc7 D     4      routed [14]  +0.609    0         +0.042     6 [6]     0    1,237,020    79,174 [5]  r23_four_lane_first_layout.rst
 r24  43d11b1 D     4      signed [15]  +0.447    0         +0.057     3 [6]     0    1,237,784    79,654 [5]  r24_four_lane_closure.rst
+r25  7b90c73       3      signed off   +0.286    0         +0.045     1 [6]     0    886,777      56,354 [5]  r25_release_1_3.rst
+r25  7b90c73 B     3      signed off   +0.701    0         +0.026     0 [8]     0    951,889      60,325 [5]  r25_release_1_3.rst
+r25  7b90c73 G     3      signed off   +0.156    0         +0.037     9 [6]     0    960,344      61,762 [5]  r25_release_1_3.rst
+r25  7b90c73 D     4      signed off   +0.447    0         +0.057     3 [6]     0    1,237,784    79,654 [5]  r25_release_1_3.rst
 ===  ============  =====  ===========  ========  ========  =========  ========  ===  ===========  ==========  ==============================
 
 [1] overflowed gcell edges of a trial global route outside the flow, 109 of
