@@ -143,7 +143,7 @@ export SDC_FUNC SDC_SHIFT SDC_DIR SYNTH_DIR SYNTH_NETLIST FLOW_DIR FLOORPLAN_TCL
 .PHONY: all synth floorplan place stitch spares cts route finish gds equivalence early clean cases model-test \
         check-floorplan check-spares signoff-ci ci picture picture-final picture-congestion picture-units signoff signoff-one views \
         revb-sources revb-model-test revb150-sources revb150-model-test revb4l-sources revb4l-model-test \
-        revb4l-base revb4l-feed-points path-groups route-trial capture-distance
+        revb4l-base revb4l-feed-points path-groups route-trial capture-distance power-breakdown
 
 all: place
 
@@ -230,6 +230,19 @@ picture-units: $(CTS_ODB)
 picture-congestion: $(ROUTED_ODB)
 	PICTURE_WIDTH=$(PICTURE_WIDTH) LAYER_PROPS=$(LAYER_PROPS) \
 	$(PYTHON_EXE) flow/congestion_picture.py $(PLACED_DEF) $(FLOW_DIR)/reports/congestion.rpt $(FLOW_DIR)/congestion.png
+
+# Sign-off's workload power of the last whole run, summed by unit and kind.
+# The clock pins' share of each register's internal power is taken from a
+# second power analysis with every other register pin held still.
+POWER_RUN ?= $(BUILD)/signoff/full
+power-breakdown:
+	mkdir -p $(FLOW_DIR)/reports
+	POWER_DIR=$$(realpath $(POWER_RUN)/power) POWER_OUTPUT=$$(realpath $(FLOW_DIR)/reports)/power_clock_pins.tsv \
+	  openroad -exit -no_init flow/power_clock_pins.tcl > $(FLOW_DIR)/power_clock_pins.log 2>&1 \
+	  || { tail -5 $(FLOW_DIR)/power_clock_pins.log; exit 1; }
+	$(PYTHON_EXE) flow/power_breakdown.py $(POWER_RUN) $(FLOW_DIR)/reports/power_clock_pins.tsv \
+	  --lef $(CELL_LEF) $(MACRO_LEFS) --period $(BENCH_PERIOD) > $(FLOW_DIR)/reports/power_breakdown.rpt
+	head -3 $(FLOW_DIR)/reports/power_breakdown.rpt
 
 # =============================================================================
 # GDS
