@@ -65,3 +65,16 @@ endef
 
 bench: $(POPPY_DIR)/files.f
 	$(call bench_runs,$(POPPY_DIR),$(POPPY) sim -f $(POPPY_DIR)/files.f $(POPPY_FLAGS) --seed $$seed $$args +period_ns=$(BENCH_PERIOD) $(BENCH_ARGS))
+
+# =============================================================================
+# Lane gate checker bound into every run
+# =============================================================================
+
+# Each run writes the coverage of its lane gates beside its log. A run that
+# hangs is stopped after five minutes and fails.
+LANE_GATE_SOURCES = $(BENCH_SOURCES) checks/lane_gate_check.sv
+
+define sim_lane_gate
+	@printf '%s\n' $(LANE_GATE_SOURCES) > $(LANE_GATE_DIR)/files.f
+	$(call bench_runs,$(LANE_GATE_DIR),timeout 300 $(POPPY) sim -f $(LANE_GATE_DIR)/files.f +incdir+$(LANE_GATE_DIR)/list $(POPPY_FLAGS) --seed $$seed $$args +period_ns=$(BENCH_PERIOD) $(BENCH_ARGS) +lane_gate_summary=$$log.cover)
+endef
