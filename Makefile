@@ -404,10 +404,14 @@ REVB4L         := $(BUILD)/revb4l
 REVB4L_SRC     := $(REVB4L)/src
 REVB4L_PATCHES := eco/revb4l_lanes.patch
 
+# The derivative's own power patches, which the four-lane base build of
+# revision A leaves out
+REVB4L_POWER_PATCHES := eco/revb4l_lane_gate.patch
+
 revb4l-sources: $(REVB4L_SRC)/patched
 
-$(REVB4L_SRC)/patched: $(REVB_SRC)/patched $(REVB4L_PATCHES)
-	$(call patched_copy,$(REVB4L_SRC),$(addprefix $(REVB_SRC)/,rtl tb model tests),$(REVB4L_PATCHES))
+$(REVB4L_SRC)/patched: $(REVB_SRC)/patched $(REVB4L_PATCHES) $(REVB4L_POWER_PATCHES)
+	$(call patched_copy,$(REVB4L_SRC),$(addprefix $(REVB_SRC)/,rtl tb model tests),$(REVB4L_PATCHES) $(REVB4L_POWER_PATCHES))
 	rm -f $(REVB4L_SRC)/tests/cases/*.hex
 	cd $(REVB4L_SRC) && python3 model/gen_cases.py --out tests/cases --lanes 4 || { rm -f $@; exit 1; }
 

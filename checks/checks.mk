@@ -1,10 +1,10 @@
 # =============================================================================
-# checks.mk : scan flush, reset unknowns, clock skew and base layers
+# checks.mk : scan, reset, skew, base-layer and lane-gate checks
 # =============================================================================
 
 CHECK_DIR = $(BUILD)/checks
 
-.PHONY: check-scan check-xprop check-skew base-layers-digest check-base-layers
+.PHONY: check-scan check-xprop check-skew base-layers-digest check-base-layers check-lane-gate lane-gate-runs
 
 # =============================================================================
 # Scan flush
@@ -82,5 +82,29 @@ base-layers-digest:
 
 check-base-layers:
 	python3 checks/base_layers.py compare $(FINAL_DEF) $(BASE_LAYERS_DIGEST)
+
+# =============================================================================
+# Lane gates of the four-lane derivative
+# =============================================================================
+
+# Every testbench run with a checker bound into nlsolver. While a lane gate
+# is closed, each inner gate of that lane must be disabled and a copy of the
+# lane on the free-running clock must keep every register equal to the
+# lane's own. The lists of registers and gates are written from the RTL.
+LANE_GATE_DIR = $(CHECK_DIR)/lane_gate
+YOSYS        ?= yosys
+
+check-lane-gate:
+	@rm -rf $(LANE_GATE_DIR)
+	@mkdir -p $(LANE_GATE_DIR)
+	@python3 checks/lane_gate_list.py write --yosys $(YOSYS) --out $(LANE_GATE_DIR)/list \
+	  $(addprefix --model ,$(SIM_MODELS)) $(RTL_FILES) \
+	  || { echo "LANE GATE CHECK FAIL"; exit 1; }
+	@$(MAKE) --no-print-directory lane-gate-runs || { echo "LANE GATE CHECK FAIL"; exit 1; }
+	@python3 checks/lane_gate_list.py coverage $(LANE_GATE_DIR) \
+	  && echo "LANE GATE CHECK PASS" || { echo "LANE GATE CHECK FAIL"; exit 1; }
+
+lane-gate-runs:
+	$(sim_lane_gate)
 
 include tools/checks.mk
