@@ -82,10 +82,13 @@ BENCH_DIR     := $(BUILD)/tb
 # revision A's final layout
 FLOORPLAN_TCL ?= flow/floorplan.tcl
 FROZEN_DEF    ?=
+FLOORPLAN_SOURCES ?=
 FLOW_SCRIPTS  := flow/setup.tcl $(FLOORPLAN_TCL) flow/macros.tcl flow/pins.tcl flow/regions.tcl flow/pdn.tcl flow/scan.tcl
 # Edits of one level to the placed spares and to the built clock tree
 SPARES_HOOK   ?=
+SPARES_SOURCES ?=
 CTS_HOOK      ?=
+CTS_SETTINGS  ?=
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
 # =============================================================================
@@ -110,7 +113,7 @@ FORCE:
 $(STAMP_DIR)/synth: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl FORCE
 	$(stamp)
 
-$(STAMP_DIR)/floorplan: $(FLOW_SCRIPTS) $(SDC_FUNC) $(FROZEN_DEF) FORCE
+$(STAMP_DIR)/floorplan: $(FLOW_SCRIPTS) $(FLOORPLAN_SOURCES) $(SDC_FUNC) $(FROZEN_DEF) FORCE
 	$(stamp)
 
 $(STAMP_DIR)/place: flow/place.tcl FORCE
@@ -119,10 +122,10 @@ $(STAMP_DIR)/place: flow/place.tcl FORCE
 $(STAMP_DIR)/stitch: flow/stitch.tcl FORCE
 	$(stamp)
 
-$(STAMP_DIR)/spares: flow/spares.tcl $(SPARES_HOOK) FORCE
+$(STAMP_DIR)/spares: flow/spares.tcl $(SPARES_HOOK) $(SPARES_SOURCES) FORCE
 	$(stamp)
 
-$(STAMP_DIR)/cts: flow/cts.tcl flow/port_clock.tcl $(SDC_SHIFT) $(CTS_HOOK) FORCE
+$(STAMP_DIR)/cts: flow/cts.tcl flow/port_clock.tcl $(SDC_SHIFT) $(CTS_HOOK) $(CTS_SETTINGS) FORCE
 	$(stamp)
 
 $(STAMP_DIR)/route: flow/route.tcl FORCE
@@ -138,12 +141,12 @@ $(STAMP_DIR)/views: flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
 	$(stamp)
 
 export TOP THREADS RTL_FILES TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RC_TCL RCX_RULES DONT_USE SYNTH_DONT_USE
-export SDC_FUNC SDC_SHIFT SDC_DIR SYNTH_DIR SYNTH_NETLIST FLOW_DIR FLOORPLAN_TCL FROZEN_DEF SPARES_HOOK CTS_HOOK
+export SDC_FUNC SDC_SHIFT SDC_DIR SYNTH_DIR SYNTH_NETLIST FLOW_DIR FLOORPLAN_TCL FROZEN_DEF SPARES_HOOK CTS_HOOK CTS_SETTINGS
 
 .PHONY: all synth floorplan place stitch spares cts route finish gds equivalence early clean cases model-test \
         check-floorplan check-spares signoff-ci ci picture picture-final picture-congestion picture-units signoff signoff-one views \
         revb-sources revb-model-test revb150-sources revb150-model-test revb4l-sources revb4l-model-test \
-        revb4l-base revb4l-feed-points path-groups route-trial capture-distance power-breakdown
+        revb4l-base revb4l-feed-points path-groups route-trial capture-distance power-breakdown read-nets
 
 all: place
 
@@ -244,6 +247,15 @@ power-breakdown:
 	  --lef $(CELL_LEF) $(MACRO_LEFS) --period $(BENCH_PERIOD) > $(FLOW_DIR)/reports/power_breakdown.rpt
 	head -3 $(FLOW_DIR)/reports/power_breakdown.rpt
 
+# Capacitance of each SRAM's read nets against the macro's output limit, on
+# the routed layout at the slow corner
+read-nets: $(ROUTED_ODB)
+	mkdir -p $(FLOW_DIR)/read_nets
+	READ_NETS_DEF=$(FLOW_DIR)/routed.def READ_NETS_DIR=$(FLOW_DIR)/read_nets \
+	  openroad -exit -no_init flow/read_nets.tcl > $(FLOW_DIR)/reports/read_nets.rpt 2>&1 \
+	  || { tail -5 $(FLOW_DIR)/reports/read_nets.rpt; exit 1; }
+	sed -n '/^macro/,$$p' $(FLOW_DIR)/reports/read_nets.rpt
+
 # =============================================================================
 # GDS
 # =============================================================================
@@ -271,11 +283,13 @@ signoff:
 	$(MAKE) revb4l-signoff-one || status=1; \
 	exit $$status
 
-# One revision: whole sign-off of its configuration, own checks and views
+# One revision: whole sign-off of its configuration, own checks and views.
+# LEVEL_CHECKS names the own checks of one level only.
+LEVEL_CHECKS ?=
 signoff-one: $(FINAL_DEF) $(FINAL_GDS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) check-floorplan check-spares check-scan check-xprop check-skew check-base-layers views || status=1; \
+	$(MAKE) check-floorplan check-spares check-scan check-xprop check-skew check-base-layers $(LEVEL_CHECKS) views || status=1; \
 	exit $$status
 
 # =============================================================================
@@ -306,7 +320,7 @@ ci: model-test signoff-ci place check-floorplan equivalence early finish check-s
     revb-model-test revb-signoff-ci revb-place revb-check-floorplan revb-equivalence revb-early \
     revb-finish revb-check-base-layers \
     revb150-model-test revb150-signoff-ci revb150-place revb150-check-floorplan revb150-early \
-    revb4l-model-test revb4l-signoff-ci revb4l-place revb4l-check-floorplan revb4l-equivalence revb4l-early
+    revb4l-model-test revb4l-signoff-ci revb4l-check-lane-gate revb4l-place revb4l-check-floorplan revb4l-equivalence revb4l-early
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(EQUIV_DIR) $(EARLY_DIR) $(REVB) $(REVB150) $(REVB4L)
@@ -345,7 +359,7 @@ revb-model-test: $(REVB_SRC)/patched
 # Revision B's layout starts from revision A's final layout
 REVB_LAYOUT := route-trial capture-distance floorplan place stitch spares cts route finish gds signoff-one check-floorplan check-spares early \
                equivalence picture picture-final picture-congestion picture-units views base-layers-digest \
-               check-base-layers path-groups
+               check-base-layers path-groups read-nets
 $(addprefix revb-,$(REVB_LAYOUT)): $(FINAL_DEF)
 
 revb-%: $(REVB_SRC)/patched
@@ -439,11 +453,14 @@ $(addprefix revb4l-,$(REVB_LAYOUT)): $(REVB_FINAL_DEF)
 
 revb4l-%: $(REVB4L_SRC)/patched
 	$(MAKE) $* BUILD=$(REVB4L) RTL_DIR=$(REVB4L_SRC)/rtl TB_DIR=$(REVB4L_SRC)/tb \
-	  FLOORPLAN_TCL=eco/revb4l_floorplan.tcl SPARES_HOOK=eco/revb150_spares.tcl CTS_HOOK=eco/revb4l_port_clock.tcl \
+	  FLOORPLAN_TCL=eco/revb4l_floorplan.tcl FLOORPLAN_SOURCES=eco/revb4l_read_regions.tcl \
+	  SPARES_HOOK=eco/revb4l_spares.tcl SPARES_SOURCES=eco/revb150_spares.tcl \
+	  CTS_HOOK=eco/revb4l_port_clock.tcl CTS_SETTINGS=eco/revb4l_tree.tcl \
 	  PICTURE_LEVEL="four-lane derivative" \
 	  FROZEN_DEF=$(REVB_FINAL_DEF) SIGNOFF_CONFIG=signoff/$(TOP)_revb_4l.toml \
 	  BASE_LAYERS_DIGEST=checks/base_layers/$(TOP)-revb-4l.txt \
-	  CHECK_UTIL_MAX=$(REVB_UTIL_MAX) BENCH_ARGS=+cases=$(REVB4L_SRC)/tests/cases
+	  CHECK_UTIL_MAX=$(REVB_UTIL_MAX) BENCH_ARGS=+cases=$(REVB4L_SRC)/tests/cases \
+	  LEVEL_CHECKS="check-spare-gates check-lane-gate"
 
 include tools/flow.mk
 include tools/sim.mk

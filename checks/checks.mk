@@ -69,6 +69,40 @@ check-skew:
 	  exit $$failed
 
 # =============================================================================
+# Spare flops behind opened spare clock gates
+# =============================================================================
+
+# The spare gates' enables are tied low, so no timing report sees the spare
+# flops. Each corner opens the gates by case analysis and holds every spare
+# flop to the tree's skew target against its neighbours, with hold margin.
+SPARE_LAYOUTS ?= $(FLOW_DIR)/routed.def $(FLOW_DIR)/cts.def
+SPARE_DIR      = $(CHECK_DIR)/spare_gates
+SPARE_SKEW_NS ?= 0.15
+
+.PHONY: check-spare-gates
+
+check-spare-gates:
+	@mkdir -p $(SPARE_DIR)
+	@layout=$$(ls -t $(SPARE_LAYOUTS) 2>/dev/null | head -1); \
+	  if [ -z "$$layout" ]; then echo "FAIL no clock tree or routed layout in $(FLOW_DIR)"; echo "SPARE GATE CHECK FAIL"; exit 1; fi; \
+	  case $$layout in *routed*) stage=routed ;; *) stage=cts ;; esac; \
+	  failed=0; \
+	  for corner in slow fast; do \
+	    if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	    SPARE_DEF=$$layout SPARE_STAGE=$$stage SPARE_CORNER=$$corner SPARE_LIBS="$$libs" \
+	    SPARE_SKEW_NS=$(SPARE_SKEW_NS) SPARE_DIR=$(SPARE_DIR) \
+	    timeout 1200 openroad -threads $(THREADS) -exit -no_init checks/spare_gates.tcl \
+	      > $(SPARE_DIR)/$$corner.log 2>&1 || failed=1; \
+	    grep -E "^(Input|Wires|Gates|Spares|Skew|Hold|Result):" $(SPARE_DIR)/$$corner.log; \
+	    grep "^FAIL" $(SPARE_DIR)/$$corner.log | head -5; \
+	    grep -q "^Result:" $(SPARE_DIR)/$$corner.log || tail -3 $(SPARE_DIR)/$$corner.log; \
+	    grep -q "^Result:  PASS" $(SPARE_DIR)/$$corner.log || failed=1; \
+	    echo; \
+	  done; \
+	  if [ $$failed -ne 0 ]; then echo "SPARE GATE CHECK FAIL (logs in $(SPARE_DIR))"; exit 1; fi; \
+	  echo "SPARE GATE CHECK PASS"
+
+# =============================================================================
 # Base layers of the final layout against a released digest
 # =============================================================================
 

@@ -203,3 +203,9 @@ check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
 source flow/regions.tcl
+
+# Read-data flops held in front of their macros' pins, three rows deep.
+# Regions 35 um deep took 184,000 um2 from the rest of the block and cost
+# 0.10 ns of routed setup in a trial; at three rows each is about half full.
+set capture_depth 11.34
+source eco/revb4l_read_regions.tcl

@@ -31,7 +31,13 @@ check_placement
 # Every driver in the tree, clock gates included, takes at most 8 sinks, which
 # is the fanout limit of the cell library. The sink slew is bounded at the slow
 # corner by the typical corner's limit of 150 ps, which leaves room for routing.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -max_sink_slew 0.15
+set tree_settings {-sink_clustering_size 8 -max_skew 0.15 -max_sink_slew 0.15}
+
+# Tree settings of one level
+if {[info exists ::env(CTS_SETTINGS)] && $::env(CTS_SETTINGS) ne ""} {
+  source $::env(CTS_SETTINGS)
+}
+clock_tree_synthesis {*}$tree_settings
 detailed_placement
 
 # Edits of one level to the built tree
