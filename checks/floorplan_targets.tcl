@@ -368,12 +368,19 @@ if {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES)} {
       lappend spares($kind) [list $x $y]
       lappend spare_buckets($kind,[expr {int($x / $bucket)}],[expr {int($y / $bucket)}]) [list $x $y]
 
-      # Inputs on ties, outputs open, flops on a clock and off the chains
+      # Inputs on ties, outputs open, flops on a clock and off the chains. A
+      # spare clock gate drives its own group's flops and nothing else.
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         set pin [[$iterm getMTerm] getName]
         if {[$iterm isOutputSignal]} {
-          if {![string match "*tie*" $kind] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+          if {$kind eq "clock_gate" && $net ne "NULL"} {
+            foreach other [$net getITerms] {
+              if {$other ne $iterm && ![regexp "^${group}_dffrs?\$" [[$other getInst] getName]]} {
+                fail "spare [$inst getName] drives [[$other getInst] getName]"
+              }
+            }
+          } elseif {![string match "*tie*" $kind] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
             fail "spare [$inst getName] drives $pin"
           }
           continue

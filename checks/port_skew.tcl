@@ -69,7 +69,9 @@ foreach clock {clk_core clk_cfg} {
     incr failures
     continue
   }
-  set values [lsort -real [arrivals $pins]]
+  # A register behind a gate tied closed, such as a spare flop behind its
+  # spare gate, has no clock arrival and stays out of the mean
+  set values [lsort -real [lsearch -all -inline -not -regexp [arrivals $pins] {inf|Inf|INF}]]
   set low  [lindex $values 0]
   set high [lindex $values end]
   dict set clock_means $clock [mean $values]

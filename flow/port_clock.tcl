@@ -132,9 +132,17 @@ set port_report [open $reports/port_clock.rpt w]
 puts $port_report [format "%-9s %-7s %9s %9s %9s %9s %9s" clock stage "mean ns" "port ns" "early ns" "late ns" moves]
 
 foreach clock {clk_core clk_cfg} {
-  set registers [all_registers -clock $clock -clock_pins -edge_triggered]
-  set ports [port_clock_pins $port_groups $clock]
   estimate_parasitics -placement
+
+  # A register behind a gate tied closed, such as a spare flop behind its
+  # spare gate, has no clock arrival and stays out of the mean
+  set registers {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    if {[clock_arrival $pin] > -1e30} {
+      lappend registers $pin
+    }
+  }
+  set ports [port_clock_pins $port_groups $clock]
   set mean [mean_arrival $registers]
   lassign [port_spread $ports $mean] early late
   puts $port_report [format "%-9s %-7s %9.3f %9.3f %+9.3f %+9.3f %9d" $clock before $mean [mean_arrival $ports] $early $late 0]
