@@ -46,16 +46,16 @@ nlsolver-revb-150,timed_endpoints,33002
 nlsolver-revb-150,wire_length_um,4.05891e+06
 nlsolver-revb-4l,bench_iter_cycles,69
 nlsolver-revb-4l,bench_step_cycles,201
-nlsolver-revb-4l,cell_area_um2,1.23778e+06
+nlsolver-revb-4l,cell_area_um2,1.24019e+06
 nlsolver-revb-4l,core_area_um2,2.64371e+06
 nlsolver-revb-4l,die_area_um2,2.71951e+06
-nlsolver-revb-4l,excepted_endpoints,2290
+nlsolver-revb-4l,excepted_endpoints,2302
 nlsolver-revb-4l,exceptions,17
-nlsolver-revb-4l,hold_slack_ns,0.05672
+nlsolver-revb-4l,hold_slack_ns,0.057871
 nlsolver-revb-4l,max_delays_ns,77.35
 nlsolver-revb-4l,period_ns,7.35
-nlsolver-revb-4l,power_mw,26.8569
-nlsolver-revb-4l,setup_slack_ns,0.446884
-nlsolver-revb-4l,synth_cells,67675
-nlsolver-revb-4l,timed_endpoints,41916
-nlsolver-revb-4l,wire_length_um,4.99262e+06
+nlsolver-revb-4l,power_mw,19.8119
+nlsolver-revb-4l,setup_slack_ns,0.392878
+nlsolver-revb-4l,synth_cells,67157
+nlsolver-revb-4l,timed_endpoints,41996
+nlsolver-revb-4l,wire_length_um,4.98556e+06
