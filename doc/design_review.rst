@@ -317,3 +317,47 @@ G2    The flow's slack differs from             low             Each closure rec
       layout that looks closed in the flow                      looks closed is judged by sign-off's
       may not be.                                               timing checks.
 ====  ========================================  ==============  ========================================  ==================================================
+
+9. Power recovery of the four-lane derivative
+=============================================
+
+The findings on the plan to cut the derivative's workload power, their
+severity, the fix and the covering test or run are listed in the following
+table.
+
+====  ========================================  ==============  ========================================  ==================================================
+Id    Failing case                              Severity        Fix                                       Covered by
+====  ========================================  ==============  ========================================  ==================================================
+E1    The stated levers do not reach 15%: a     high            The goal is 10%, 24.2 mW. The levers      run r26 (breakdown by unit and kind before any
+      closed gate per spare group saves about                   were chosen from a measured breakdown,    change, with the expected savings); power_mw in
+      1.0 mW, the operands are gated already,                   with the spare lever counted as flop      the derivative's sign-off (runs r27, r28, r30
+      the pass-through is fixed, and two                        pins less gate pins and the workload's    and r31)
+      thirds of the workload's cycles load                      phase split stated.
+      the tables with the lanes idle.
+E2    A lane gate enabled from a registered     high            The enable is formed in the same cycle    every run of the locked testbench at four lanes,
+      event misses step_start, so the lane                      from step start, step end, the link-in    with iteration and step figures of 69 and 201
+      keeps done from the last step and the                     beats, the lane's Thevenin words and      cycles (runs r27 to r31)
+      first step after a reset hangs.                           its busy state with a drain of five
+                                                                cycles.
+E3    A lane gate closed in the idle window     high            The lane table, with its host path and    the locked testbench's table-write and workload
+      drops a host table write, so cfg_back                     both SRAM clock pins, stays on the        runs at four lanes
+      waits, host_hold keeps lin_ready low                      free-running clock.
+      and the workload hangs.
+E4    Spare gates held closed by a tie are      medium          No exception. The spare gates are         ``make revb4l-check-spare-gates`` on the routed
+      constants for timing, so no report                        balanced in the tree with their enables   layout at the slow and fast corners, seen to fail
+      shows whether their flops are balanced,                   open and then tied; an own check opens    on runs r27 and r28 (run r30)
+      and an opened gate leaves its flops a                     them by case analysis and holds every
+      gate delay behind their leaf.                             spare flop to the tree's skew target of
+                                                                its neighbours, with hold margin.
+E5    The property that a gated register is     medium          While a lane gate is closed, every        ``make revb4l-check-lane-gate``: a copy of each
+      not read fails on a correct design and                    inner gate enable of the lane is 0 and    lane on the free clock, bound into every
+      misses a lost write, such as the clear                    every register's next value equals its    testbench run; the limits and limiter runs clear
+      after a pivot failure reaching an idle                    present value, in a bound checker over    the currents of an idle lane 11 times; it failed
+      lane.                                                     every testbench run.                      with step_end dropped and with a drain of 4
+====  ========================================  ==============  ========================================  ==================================================
+
+The same reading made three corrections. Lanes never idle between
+iterations, so the lane gate closes only in the load phase, between steps
+and after a lane is done. The iteration and step figures are held equal to
+release 1.3's rather than to a budget. A group's three ties serve 24 inputs,
+so each spare gate has a fourth tie cell.

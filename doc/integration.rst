@@ -223,6 +223,17 @@ A metal-only fix of a released revision is built as follows:
 5. Any change of function needs a request or a failing case that the host
    cannot avoid, and a new revision code in the revision field of ID.
 
+In the four-lane derivative every spare group's two flops hang on a spare
+clock gate, ``spare_gNN_clock_gate``, whose GATE and SCE are tied low by
+``spare_gNN_tie_low3``. A fix there that uses a spare flop moves that
+gate's GATE pin in metal to the group's high tie net ``spare_gNN_high``,
+or to the enable net of a functional clock gate for a gated bit, and its
+sign-off runs ``make revb4l-check-spare-gates`` on the fix's routed layout
+as well as the checks of step 4. That check opens every spare gate by case
+analysis and reports each spare flop's clock arrival against its
+neighbours and its hold slack, so the fix can look up the group it uses
+before it is drawn.
+
 No such fix has been made. The rule above has not been exercised.
 
 11. Speed grade at 150 MHz
@@ -330,7 +341,10 @@ fast     clk_core    0.364 to 0.453
 fast     clk_cfg     0.164 to 0.192
 =======  ==========  =====================
 
-The derivative draws 26.9 mW at the typical corner on sign-off's workload,
-against revision B's 23.9 mW, and its static drop with the feed points
-above is 0.108% on the worst rail (run r24). The chip's supply assumption
-of section 5 holds with the derivative's wider set of stripes.
+The derivative draws 19.8 mW at the typical corner on sign-off's workload,
+against revision B's 23.9 mW and its own 26.9 mW in release 1.3, and its
+static drop with the feed points above is 0.122% on the worst rail (run
+r30). Each lane's clock gate closes while the lane is idle, so the figure
+rises toward the lanes' working share in a chip that steps without pause
+(``doc/specification.rst``, section 15.9). The chip's supply assumption of
+section 5 holds with the derivative's wider set of stripes.

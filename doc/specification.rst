@@ -1058,6 +1058,22 @@ sinks, the library's fanout limit, so such a fix would also need a spare
 buffer as a new leaf. Power is not a target of the block, and a fix that
 cannot be timed costs a base-layer revision, so the flops are clocked.
 
+The four-lane derivative has a power goal, and its 234 spare flops drew
+1.48 mW in their clock pins and 0.94 mW in the tree to them (run r26), so
+its flops hang behind spare clock gates held closed (section 15.12). A
+group's gate draws about 2 uW on the workload, its clock pin alone. The
+gates are built into the tree with their enables open, so the tree builder
+balances the spare flops with their neighbours as it does the flops of any
+gated branch, and a metal-only fix that opens a gate starts a clock that is
+timed already. The enables are tied low after the tree, which makes the
+spare flops constants for timing: no exception is written for them, and no
+report of sign-off shows them. ``make revb4l-check-spare-gates`` opens every
+spare gate by case analysis on the routed layout and holds every spare flop
+to within 0.15 ns, the tree's skew target, of the mean clock arrival of its
+eight nearest functional registers, and to a hold slack of 0 or more when
+its D pin is fed from the nearest register over no wire, at the slow and
+fast corners. Section 15.12 gives the figures of the released layout.
+
 13.4 Area and utilization
 -------------------------
 
@@ -1102,6 +1118,15 @@ The following fixes are not served:
   for example a new adder bit or a new comparator;
 - a change of an SRAM, a port, a pin or the scan chains. A spare flop that
   takes a function stays outside the chains, so its bit is not scan-tested.
+
+In the four-lane derivative a fix that takes a spare flop first opens the
+group's spare gate: its GATE pin moves from ``spare_gNN_low3`` to the
+group's high tie net ``spare_gNN_high``, and both flops of the group are
+then clocked. A new register bit behind a clock gate is served there as
+well, with GATE on the enable net of that gate instead, where the enable
+meets the spare gate's clock-gating check. SCE stays tied low, so the
+opened flops are not clocked in shift mode, and they stay outside the
+chains.
 
 14. Speed grade at 150 MHz
 ==========================
@@ -1386,9 +1411,11 @@ logic cells                     54,421                58,625
 cell area with scan flops       1,033,424 um2         1,116,077 um2
 ==============================  ====================  ====================
 
-The planned count at four lanes stays 33,500 with the limiter. The
-derivative's synthesis lies 102% above it, for the reasons of section 11.1,
-and the miss is listed as an open item. The specification's ceiling for
+With the lane-gate patch of section 15.11 the derivative synthesizes to
+67,157 cells, 8,834 registers and 232 clock gates (run r30). The planned
+count at four lanes stays 33,500 with the limiter. The derivative's
+synthesis lies 100% above it, for the reasons of section 11.1, and the miss
+is listed as an open item. The specification's ceiling for
 the derivative is 67,000 cells, twice the plan.
 
 15.5 Outline
@@ -1471,27 +1498,48 @@ pin positions are listed in the integration notes, section 12.
 --------------------------------
 
 The clock trees, the power grid and the spare cells are built by revision
-B's flow, with two steps of the 150 MHz grade.
+B's flow, with the steps of the 150 MHz grade and settings of the
+derivative's own.
 
+- The tree is built of buffers and inverters up to 8x, and the sinks of a
+  leaf lie within 100 um of each other (``eco/revb4l_tree.tcl``). With 16x
+  cells and no such bound the leaves that gather clock gates spanned up to
+  1.1 mm and switched in every cycle (runs r27 and r28).
 - The port step after the tree moves a port register's clock gate or leaf
   up the tree when it is more than 0.05 ns late, not 0.12 ns. The link-in
-  group holds 208 registers over a pin band 620 um long, and with revision
-  B's trigger the grade's link-in registers reached 0.28 ns after the mean
-  once routed. In run r24 they lie from +0.024 to +0.202 ns after the mean
-  arrival of ``clk_core`` at its registers.
+  group holds 208 registers over a pin band 620 um long. The lane gates
+  make the tree about 0.3 ns deeper than in release 1.3, and the step
+  found no move in run r30, which leaves the link-in registers up to
+  0.277 ns after the mean arrival of ``clk_core`` at sign-off, over the
+  window of 0.25 ns (an open item). Registers without a clock arrival, the
+  spare flops behind their closed gates, stay out of the mean.
 - The spare groups are measured by kind and held FIRM once placed, with
-  the spread check at 115 um. Run r24 has 117 groups, 1,638 cells and
-  27,597 um2, 2.39% of the placed cell area, and the farthest cell lies
-  108.2 um from a spare of its kind.
+  the spread check at 115 um. Each group holds a spare clock gate and a
+  fourth tie cell (section 15.12). Run r30 has 115 groups, 1,840 cells and
+  31,507 um2, 2.74% of the placed cell area.
 
 The SRAMs' clock pins stay on the tree that the builder makes, as in
-revision B: at 7.35 ns the read stage has 1.47 ns for the wire, the
-capture flop's setup and the skew (section 11.6), and the worst SRAM read
-path of run r24 keeps +0.565 ns at placement. The capture flops are placed
-freely and lie 104 to 697 um from their macro's pins on average (run
-r24), since each feeds its lane's search compares and operand selects.
-Held in a band 35 um deep in front of each pin edge, they lay 85 to 119 um
-from the pins in a trial, at a cost of 0.22 ns of routed setup.
+revision B. Each macro's read-data flops are held in a region three rows
+(11.34 um) deep in front of its pin edge, beyond the keep-out and the pin
+band, over the macro's width (``eco/revb4l_read_regions.tcl``). They lie
+50 to 71 um from their pins on average and 155 um at most (run r30),
+against 104 to 697 um and 1.1 mm in release 1.3, and the worst SRAM read
+path gained 0.38 ns in a trial (run r29). The read nets' capacitance is
+listed in the following table against the macros' A_DOUT limit of 64.0 fF
+in the slow Liberty, as ``make revb4l-read-nets`` extracts it at the slow
+corner.
+
+=================================  ==========  ==========  ==========
+Macro                              Mean (fF)   Max (fF)    Limit (fF)
+=================================  ==========  ==========  ==========
+lane segment tables (4)            10.3-11.4   21.4        64.0
+lane voltage tables (4)            9.2-10.5    21.9        64.0
+Thevenin banks (2)                 12.2-13.1   28.4        64.0
+=================================  ==========  ==========  ==========
+
+A read net switches as often as its flop's output, which carries the same
+data on, so the shorter read nets move wire from one side of the flop to the
+other and save no power (run r29).
 
 The grid is revision B's: Metal1 rails, TopMetal1 stripes north-south at a
 pitch of 75.6 um as the block's supply pins, and Metal5 stripes over the
@@ -1503,41 +1551,163 @@ floorplan into the derivative's sign-off settings.
 15.9 Power and IR drop
 ----------------------
 
-The architecture estimated about 31 mW, four thirds of revision B's
-23.9 mW. Sign-off's workload at four lanes gives 26.9 mW at the typical
-corner (run r24): 12.4 mW in the registers, 6.6 mW in the clock trees,
-5.1 mW in the logic and 2.8 mW in the ten SRAMs. The clock trees and the
-registers that every cycle clocks grow with the register count, 28% more
-than revision B's, but each lane's logic switches only while it iterates,
-so the fourth lane adds less than a third. The static drop at that power,
-with the feed points of section 15.8, is 0.108% on the worst rail, far
-below 3%.
+Sign-off's power is that of the locked testbench's workload at the typical
+corner, with the four-lane vectors of release 1.3. The run has 35,308
+``clk_core`` cycles. The first step starts at cycle 27,322, so 77% of the
+run loads the tables and registers through the register port with every
+lane idle, and the 48 steps take 21.6% of it. The pass-through bus takes new
+random data in every cycle. The figure is therefore the power of this test,
+not the steady state of a running chip, whose lanes work for up to 240 of
+every 272 cycles and whose lane gates are then open most of the time.
+
+Release 1.3 drew 26.9 mW on this workload (run r25), against the
+specification's goal of 24.2 mW for the derivative. The lane gates
+(section 15.11), the spare gates (section 15.12) and the tree settings of
+section 15.8 bring it to 19.8 mW (run r30). The following table gives the
+figure by kind.
+
+==============================  ==========  ==========
+Kind (mW)                       r25         r30
+==============================  ==========  ==========
+register clock pins             8.18        3.57
+register data, internal         2.83        2.84
+register outputs, switching     1.35        1.34
+clock gates                     0.49        0.19
+clock tree buffers and wires    6.08        3.62
+logic                           5.11        5.43
+SRAMs                           2.80        2.80
+leakage                         0.02        0.02
+total                           26.86       19.81
+==============================  ==========  ==========
+
+The pass-through's 384 flops and 192 busy wires draw about 9 mW, more than
+a third of the rest, and are fixed by its function. The static drop at
+19.8 mW, with the feed points of section 15.8, is 0.122% on the worst rail,
+far below 3%.
 
 15.10 Area, utilization and timing
 ----------------------------------
 
-The derivative is compared with revision B in the following table.
-Utilization is on the basis of section 11.2, without and with the spares.
-The derivative's figures come from run r24, and revision B's from run r17.
+The derivative is compared with revision B and with its own release 1.3
+in the following table. Utilization is on the basis of section 11.2,
+without and with the spares. The derivative's figures come from runs r24
+and r30, and revision B's from run r17.
 
-==================================  ====================  ====================
-Figure                              Revision B            Derivative
-==================================  ====================  ====================
-cells after synthesis               51,471                67,675
-cells after routing                 60,325                79,654
-standard-cell area, final           951,889 um2           1,237,784 um2
-die area                            2,132,056 um2         2,719,513 um2
-utilization at the floorplan        55.0%, 56.3%          55.2%, 56.6%
-utilization placed                  56.7%, 58.0%          57.1%, 58.5%
-spare groups, share of placed       84, 2.24%             117, 2.39%
+==================================  ====================  ====================  ====================
+Figure                              Revision B            Derivative, r24       Derivative, r30
+==================================  ====================  ====================  ====================
+cells after synthesis               51,471                67,675                67,157
+cells after routing                 60,325                79,654                79,625
+standard-cell area, final           951,889 um2           1,237,784 um2         1,240,186 um2
+die area                            2,132,056 um2         2,719,513 um2         2,719,513 um2
+utilization at the floorplan        55.0%, 56.3%          55.2%, 56.6%          55.1%, 56.7%
+utilization placed                  56.7%, 58.0%          57.1%, 58.5%          57.0%, 58.5%
+spare groups, share of placed       84, 2.24%             117, 2.39%            115, 2.74%
 cells
-setup and hold slack, sign-off      +0.701, +0.026 ns     +0.447, +0.057 ns
-port registers from the mean        0.111 ns              0.213 ns
-power, workload, typical            23.9 mW               26.9 mW
-static IR drop, worst rail          0.111%                0.108%
-ITERCYC, step                       69, 201 cycles        69, 201 cycles
+setup and hold slack, sign-off      +0.701, +0.026 ns     +0.447, +0.057 ns     +0.393, +0.058 ns
+port registers from the mean        0.111 ns              0.213 ns              0.277 ns
+power, workload, typical            23.9 mW               26.9 mW               19.8 mW
+static IR drop, worst rail          0.111%                0.108%                0.122%
+ITERCYC, step                       69, 201 cycles        69, 201 cycles        69, 201 cycles
+==================================  ====================  ====================  ====================
+
+The placed utilization without spares stays within the floorplan check's
+58%. The synthesis of run r30 has 518 cells fewer than that of release 1.3
+although the lane gates add 12 flops and 4 gates, since the patch changes
+the netlist that synthesis starts from.
+
+15.11 Lane clock gates
+----------------------
+
+Each lane has a clock gate above its inner gates, ``u_icg_lane`` in the
+lane's generate block, built by the derivative's own patch
+(``eco/revb4l_lane_gate.patch``) after revision B's patches. The gate clocks
+the lane's control, search, multiply-accumulate units, reciprocal, limiter
+and registers, with every inner gate below it. The lane table, with its host
+path, its search read path and both SRAM clock pins, stays on the
+free-running clock, so a host table access lands while the lane is idle.
+
+The enable ``lane_open`` is formed in the same cycle from the events that
+start work in the lane and from the lane's busy state, as listed in the
+following table. No term is a registered copy of an event, and the gate
+adds no wake-up cycle, so the cycle counts of section 15.2 are unchanged.
+
+============================  ================================================
+Term                          Work that it starts in the lane
+============================  ================================================
+``step_start``                running, done, the counters and the first probe
+                              are loaded, and masked currents are cleared
+``step_end``                  the held currents are cleared after a pivot
+                              failure (``clear_all``)
+``beat_valid``                an open-circuit voltage and its seen flag are
+                              written
+``z_valid`` for the lane's    a Thevenin word and its seen flag are written
+group
+``busy``                      the lane runs, or stopped less than five
+                              cycles ago
+============================  ================================================
+
+``busy`` is ``running_q`` of the lane's control or a three-bit counter
+loaded with 5 while the lane runs and counted down after it stops. Five
+cycles cover the longest tail, a pivot failure in the cycle after a
+reciprocal starts, whose last stage loads five cycles later. The settings
+need no term, since the lane takes them only in these cycles or while it is
+busy. ``pivot_low_q`` is held low outside a pivot test, so that a change of
+PIVMIN or of a MAC result cannot change it while the gate is closed; the
+pivot-failure decision is unchanged. The patch adds 12 flops and 4 clock
+gates.
+
+While a lane gate is closed, every inner gate enable of that lane is 0 and
+every register of the lane keeps its value at the next edge. This is checked
+over every testbench run by ``make revb4l-check-lane-gate``: a checker bound
+into the block runs a copy of each lane on the free-running clock with the
+same inputs and compares every register at every edge, and holds every inner
+enable to 0 while the lane's gate is closed. The lists of registers and
+gates are written from the RTL at each run. The limits and limiter runs
+clear the currents of an idle lane after a pivot failure 11 times. On the
+workload the lane gates are open for 13.4% (lane 3) to 20.5% (lane 2) of
+the cycles. In shift mode the lane gate is transparent like every other
+gate.
+
+15.12 Spare clock gates
+-----------------------
+
+The derivative's spare flops hang behind spare clock gates, since their
+clock pins drew 1.48 mW of the workload's power and the tree to them
+0.94 mW (run r26). Each group holds a gate, ``spare_gNN_clock_gate``
+(``sg13g2_slgcp_1``), beside its flops, and a fourth tie cell,
+``spare_gNN_tie_low3``, which ties the gate's GATE and SCE low, because the
+group's three low ties hold 23 of their 24 inputs. The gate's output net
+``spare_gNN_gated_clock`` clocks the group's two flops, and only the gate's
+own clock pin toggles.
+
+The gates stand in their groups when the clock tree is built, with their
+enables taken off the ties, so the tree builder balances the spare flops
+like those of any other gated branch. The enables are tied again after the
+tree. A hook after the tree tries each gate whose flops lie more than
+0.05 ns from the mean of their 8 nearest functional registers on the nets
+of the free-running tree within 100 um, one gate a net, and keeps the net
+that brings them nearest. Section 13.3 gives the rule of the own check and
+section 13.5 the fixes that the spares serve.
+
+The following table gives the spare gates of the released layout (run r30)
+beside the spare flops of release 1.3 (runs r25 and r26).
+
+==================================  ====================  ====================
+Figure                              r25                   r30
+==================================  ====================  ====================
+groups, spare flops                 117, 234              115, 230
+spare gates                         none                  115
+power of the spare groups           2.42 mW               1.13 mW
+of which the tree to them           0.94 mW               0.90 mW
+spare flops within 0.15 ns of       not measured          228 of 230 (+0.156
+their neighbours, slow corner                             ns at most)
+same, fast corner                   not measured          230 of 230
+hold slack fed from the nearest     not measured          +0.106 ns slow,
+register, worst                                           +0.014 ns fast
 ==================================  ====================  ====================
 
-The derivative's worst setup path is lane 2's reciprocal loop, the group
-that sets the iteration (section 10.3). The placed utilization without
-spares stays within the floorplan check's 58%.
+The two flops of group 04 lie 6 ps beyond the target at the slow corner,
+and the own check lists them as an open item. A gate shared by up to four
+groups drew 0.45 mW in run r28, but its branch of up to 180 um took a
+buffer below it, and the tree builder then hung it up to 0.5 ns early.

@@ -75,5 +75,5 @@ the fast corner, when fed from their nearest register. A gate that serves
 four groups spans up to 180 um, so the tree builder put a buffer below it
 and, counting that subtree, hung the gate on an early leaf. Leaving the
 enables untied while the tree was built changed nothing: the tree stage
-ended with the same cell count and slacks. Run r30 joins a gate for each group to the tree after
-it is built.
+ended with the same cell count and slacks. Run r30 gives each group a gate
+of its own, in place and open while the tree is built.

@@ -87,3 +87,53 @@ The port step made no move in any of them: with the lane gates the tree is
 about 0.3 ns deeper than in release 1.3, and every move of a link-in gate
 either found its parent net full or took another port register more than
 the window early. Attempt 5's settings are those of the release.
+
+4. Own checks seen to fail
+==========================
+
+Each new own check was run once on a bad input outside the repository.
+The lane-gate property check (``make revb4l-check-lane-gate``) failed on
+revision B's sources at four lanes without the lane gate (``lane_open is
+missing``), with ``step_end`` dropped from the enable (inner gate
+``g_current[0].u_icg_current`` enabled with the lane gate closed, limits
+and limiter runs), with the drain cut to 2 and to 4 cycles (reciprocal
+gates enabled while closed; the testbench alone passed at 2), and with a
+run list that held only the workload (no pivot-failure clear of an idle
+lane). The spare-gate check (``make revb4l-check-spare-gates``) failed on
+a routed layout with one gate's clock pin moved onto the ``clk_core`` port
+net (the flops 1.7 ns early), with one gate renamed out of the case
+analysis (its flops without a clock), and on revision B's layout, which has
+no spare gates. The floorplan target check failed on a spare layout with
+``spare_g01_dffr`` moved onto ``spare_g00_gated_clock`` (``FAIL spare
+spare_g00_clock_gate drives spare_g01_dffr``). ``flow/read_nets.tcl`` failed
+on a routed layout with a stub of 1500 um on one read net (310.5 fF against
+64.0 fF), and ``eco/revb4l_read_regions.tcl`` on a floorplan with one
+macro's read pins disconnected.
+
+5. Result of the release layout
+===============================
+
+The layout of attempt 5 was rebuilt in the working folder from commit
+38208a0 and gave the same figures. Sign-off of every check but DRC, LVS,
+mutants and coverage passed and wrote the record of figures: 19.81 mW,
+setup +0.393 ns, hold +0.058 ns, port registers 0.277 ns from the mean,
+static drop 0.122%. The own checks gave the following results.
+
+==================================  ==========================================
+Check                               Result
+==================================  ==========================================
+floorplan targets, spares           pass, 57.0% placed, farthest cell 109.8 um
+                                    from a spare of its kind
+scan flush                          pass, 8 chains (1250, 1249 x 6, 90), 230
+                                    spare flops outside them
+reset unknowns                      pass
+lane-gate property                  pass, every run
+base layers                         digest written, 135,966 cells
+port-register skew                  fail: link in +0.251 ns after the mean at
+                                    the slow corner, limit 0.25 ns
+spare gates                         fail: 2 of 230 flops +0.156 ns at the slow
+                                    corner; fast corner pass; hold margin
+                                    +0.106 ns slow, +0.014 ns fast
+==================================  ==========================================
+
+Both misses are listed in ``tb/pending`` with their cause.

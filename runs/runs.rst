@@ -46,6 +46,11 @@ r25  7b90c73       3      signed off   +0.286    0         +0.045     1 [6]     
 r25  7b90c73 B     3      signed off   +0.701    0         +0.026     0 [8]     0    951,889      60,325 [5]  r25_release_1_3.rst
 r25  7b90c73 G     3      signed off   +0.156    0         +0.037     9 [6]     0    960,344      61,762 [5]  r25_release_1_3.rst
 r25  7b90c73 D     4      signed off   +0.447    0         +0.057     3 [6]     0    1,237,784    79,654 [5]  r25_release_1_3.rst
+r26  3b79f0e D     4      analysis     -         -         -          -         -    1,237,784    79,654 [5]  r26_derivative_power_breakdown.rst
+r27  3b79f0e [4]   4      routed [16]  +0.550    0         +0.063     5 [6]     -    1,240,041    79,708 [5]  r27_derivative_lane_and_spare_gates.rst
+r28  d496d3b [4]   4      routed [16]  +0.513    0         +0.061     6 [6]     -    1,241,050    79,526 [5]  r28_derivative_shared_spare_gates.rst
+r29  d496d3b [4]   4      routed [17]  +0.685    0         +0.060     10 [6]    -    -            -           r29_derivative_read_flop_regions.rst
+r30  38208a0 D     4      signed [18]  +0.393    0         +0.058     1 [6]     0    1,240,186    79,625 [5]  r30_derivative_spare_balance.rst
 ===  ============  =====  ===========  ========  ========  =========  ========  ===  ===========  ==========  ==============================
 
 [1] overflowed gcell edges of a trial global route outside the flow, 109 of
@@ -72,7 +77,12 @@ derivative's outline basis; area with scan flops, from revision A's
 floorplan. "D" marks the four-lane derivative of revision B. [14] whole
 sign-off whose timing, DRC and LVS passed and whose function checks read
 three-lane vectors; its pin order failed. [15] every check passed, power
-and IR drop in a second run on the same layout.
+and IR drop in a second run on the same layout. [16] the flow's own
+routed timing; sign-off ran the power check alone. [17] trial b of three
+layouts in a scratch folder, the flow's own timing. [18] sign-off of every
+check but DRC, LVS, mutants and coverage, which wrote the derivative's
+record of figures; the whole sign-off of its third attempt passed DRC and
+LVS, and run r31 ran them on this layout.
 
 2. Other checks
 ===============
@@ -100,3 +110,16 @@ and IR drop in a second run on the same layout.
 - The grade's spare check failed on its first layout with a cell 115.8 um
   from a spare flop, and its skew check on a later one with link-in
   registers 0.28 ns after the clock's mean (``r20_speed_grade_closure.rst``).
+- The derivative's lane-gate property check failed on sources without a
+  lane gate, with ``step_end`` dropped from the enable, with the drain cut
+  to 4 and to 2 cycles, and on a run list without a pivot failure; the
+  testbench alone caught only the missing ``step_end``
+  (``r30_derivative_spare_balance.rst``, section 4).
+- The spare-gate check failed on layouts with a gate moved onto the clock
+  port's net, with one gate's enable left out of the case analysis, and
+  with no spare gates, and on the derivative's layouts of runs r27, r28
+  and r30 (section 4 of the same record).
+- The floorplan target check failed on a layout with a flop of another
+  group moved onto a spare gate, the read-net check on a routed layout with
+  a stub of 1500 um on one read net, and the read-region script on a
+  floorplan with one macro's read pins left open (same record).
