@@ -284,12 +284,13 @@ signoff:
 	exit $$status
 
 # One revision: whole sign-off of its configuration, own checks and views.
-# LEVEL_CHECKS names the own checks of one level only.
+# LEVEL_CHECKS names the own checks of one level only. Every check runs,
+# whichever fails, so that a miss of one hides none of the others.
 LEVEL_CHECKS ?=
 signoff-one: $(FINAL_DEF) $(FINAL_GDS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) check-floorplan check-spares check-scan check-xprop check-skew check-base-layers $(LEVEL_CHECKS) views || status=1; \
+	$(MAKE) -k check-floorplan check-spares check-scan check-xprop check-skew check-base-layers $(LEVEL_CHECKS) views || status=1; \
 	exit $$status
 
 # =============================================================================
