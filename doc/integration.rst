@@ -327,18 +327,20 @@ out, an iteration 69 cycles, and the pass-through exactly 2 cycles. The
 clocks, modes, port budgets and the 0.25 ns port-register window are
 revision B's. The views are built by ``make revb4l-views`` in
 ``build/revb4l/views``, with the spare map. The clock insertion delay
-inside the derivative, read from those views for a clock edge of zero
-transition, is given in the following table.
+inside the derivative of release 1.4, read from those views for a clock
+edge of zero transition, is given in the following table. The lane gates
+put a second gate above the lanes' registers, so the largest insertion of
+``clk_core`` is 0.21 ns later than in release 1.3 at the slow corner.
 
 =======  ==========  =====================
 Corner   Clock       Derivative (ns)
 =======  ==========  =====================
-slow     clk_core    0.838 to 1.047
-slow     clk_cfg     0.377 to 0.442
-typical  clk_core    0.532 to 0.664
-typical  clk_cfg     0.243 to 0.282
-fast     clk_core    0.364 to 0.453
-fast     clk_cfg     0.164 to 0.192
+slow     clk_core    0.807 to 1.261
+slow     clk_cfg     0.348 to 0.427
+typical  clk_core    0.513 to 0.805
+typical  clk_cfg     0.222 to 0.273
+fast     clk_core    0.353 to 0.550
+fast     clk_cfg     0.151 to 0.185
 =======  ==========  =====================
 
 The derivative draws 19.8 mW at the typical corner on sign-off's workload,

@@ -51,6 +51,10 @@ r27  3b79f0e [4]   4      routed [16]  +0.550    0         +0.063     5 [6]     
 r28  d496d3b [4]   4      routed [16]  +0.513    0         +0.061     6 [6]     -    1,241,050    79,526 [5]  r28_derivative_shared_spare_gates.rst
 r29  d496d3b [4]   4      routed [17]  +0.685    0         +0.060     10 [6]    -    -            -           r29_derivative_read_flop_regions.rst
 r30  38208a0 D     4      signed [18]  +0.393    0         +0.058     1 [6]     0    1,240,186    79,625 [5]  r30_derivative_spare_balance.rst
+r31  38208a0       3      signed off   +0.286    0         +0.045     1 [6]     0    886,777      56,354 [5]  r31_release_1_4.rst
+r31  38208a0 B     3      signed off   +0.701    0         +0.026     0 [8]     0    951,889      60,325 [5]  r31_release_1_4.rst
+r31  38208a0 G     3      signed off   +0.156    0         +0.037     9 [6]     0    960,344      61,762 [5]  r31_release_1_4.rst
+r31  38208a0 D     4      signed off   +0.393    0         +0.058     1 [6]     0    1,240,186    79,625 [5]  r31_release_1_4.rst
 ===  ============  =====  ===========  ========  ========  =========  ========  ===  ===========  ==========  ==============================
 
 [1] overflowed gcell edges of a trial global route outside the flow, 109 of
