@@ -56,7 +56,7 @@ check-skew:
 	@mkdir -p $(SKEW_DIR)
 	@layout=$$(ls -t $(SKEW_LAYOUTS) 2>/dev/null | head -1); \
 	  if [ -z "$$layout" ]; then echo "FAIL no clock tree or routed layout in $(FLOW_DIR)"; exit 1; fi; \
-	  case $$layout in *routed*) stage=routed ;; *) stage=cts ;; esac; \
+	  case $$layout in *routed*|*final*) stage=routed ;; *) stage=cts ;; esac; \
 	  failed=0; \
 	  for corner in slow fast; do \
 	    if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
@@ -85,7 +85,7 @@ check-spare-gates:
 	@mkdir -p $(SPARE_DIR)
 	@layout=$$(ls -t $(SPARE_LAYOUTS) 2>/dev/null | head -1); \
 	  if [ -z "$$layout" ]; then echo "FAIL no clock tree or routed layout in $(FLOW_DIR)"; echo "SPARE GATE CHECK FAIL"; exit 1; fi; \
-	  case $$layout in *routed*) stage=routed ;; *) stage=cts ;; esac; \
+	  case $$layout in *routed*|*final*) stage=routed ;; *) stage=cts ;; esac; \
 	  failed=0; \
 	  for corner in slow fast; do \
 	    if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
@@ -140,5 +140,25 @@ check-lane-gate:
 
 lane-gate-runs:
 	$(sim_lane_gate)
+
+# =============================================================================
+# Layers of the final GDS against a released digest
+# =============================================================================
+
+# Shapes of every GDS layer, wires, vias and cell contents included, hashed
+# whole and by tile. A metal-only fix lists the layers it may change, by name
+# (Metal3) or as layer/datatype (30/0), in LAYER_ALLOWED.
+LAYER_DIGEST       ?= checks/layers/$(TOP).txt
+LAYER_ALLOWED      ?=
+LAYER_DIGEST_LABEL ?=
+
+.PHONY: layer-digest check-layers
+
+layer-digest:
+	@mkdir -p $(dir $(LAYER_DIGEST))
+	LAYER_MAP=$(LAYER_MAP) $(PYTHON_EXE) checks/layer_digest.py write $(FINAL_GDS) $(LAYER_DIGEST) --label "$(LAYER_DIGEST_LABEL)"
+
+check-layers:
+	LAYER_MAP=$(LAYER_MAP) $(PYTHON_EXE) checks/layer_digest.py compare $(FINAL_GDS) $(LAYER_DIGEST) $(addprefix --allow ,$(LAYER_ALLOWED))
 
 include tools/checks.mk
