@@ -1,0 +1,13 @@
+# =============================================================================
+# revb4l_eco1_moves.tcl : clock pin moves of the derivative's metal fix
+# =============================================================================
+
+# Each move reconnects one clock pin from a net of the clk_core tree to
+# another net of the same tree and polarity: pin, present net, new net.
+# The link-in gate moves one buffer stage up. Groups 18 and 78 leave leaf_44
+# so that it drives group 04's gate sooner.
+set clock_moves {
+  {u_link_rx.u_beat.g_gate[1].u_icg.u_cell/CLK  clknet_leaf_6_clk_core    clknet_6_0__f_clk_core}
+  {spare_g18_clock_gate/CLK                     clknet_leaf_44_clk_core   clknet_leaf_40_clk_core}
+  {spare_g78_clock_gate/CLK                     clknet_leaf_44_clk_core   clknet_leaf_47_clk_core}
+}
