@@ -2,6 +2,10 @@
 # flow.mk : tool commands of the build
 # =============================================================================
 
+# The router's own commands, for the scripts of a metal fix
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+export LAYOUT_HOOKS
+
 # Synthesis
 $(SYNTH_NETLIST): $(STAMP_DIR)/synth
 	rm -rf $(SYNTH_DIR)
@@ -45,21 +49,59 @@ $(ROUTED_ODB): $(CTS_ODB) $(STAMP_DIR)/route
 	laypnr -exit flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || (tail -20 $(FLOW_DIR)/route.log; exit 1)
 	cat $(FLOW_DIR)/reports/route_summary.rpt
 
+ifeq ($(ECO_START),)
 # Fill, checks and the final database
 $(FINAL_ODB) $(FINAL_DEF) &: $(ROUTED_ODB) $(STAMP_DIR)/finish
 	laypnr -exit flow/finish.tcl > $(FLOW_DIR)/finish.log 2>&1 || (tail -20 $(FLOW_DIR)/finish.log; exit 1)
 	cat $(FLOW_DIR)/reports/final_summary.rpt
+else
+# Metal-only fix on the start's final database: clock pin moves, the touched
+# nets routed alone with every other net held, their wiring spliced into the
+# start's DEF, then the fix's database, netlist and reports
+ECO_DIR := $(FLOW_DIR)/eco
+$(FINAL_ODB) $(FINAL_DEF) $(FLOW_DIR)/final.v &: $(ECO_START)/final.odb $(ECO_START)/final.def $(STAMP_DIR)/eco
+	rm -rf $(ECO_DIR) $(FINAL_ODB) $(FINAL_DEF)
+	mkdir -p $(ECO_DIR) $(FLOW_DIR)/reports
+	start=$$(date +%s); \
+	ECO_START_DB=$(ECO_START)/final.odb ECO_MOVES=$(ECO_MOVES) ECO_PATCHED_DEF=$(ECO_DIR)/patched.def \
+	ECO_TOUCHED=$(ECO_DIR)/touched.txt ECO_REPORTS=$(FLOW_DIR)/reports \
+	  laypnr -exit flow/eco_moves.tcl > $(FLOW_DIR)/eco_moves.log 2>&1 || { tail -20 $(FLOW_DIR)/eco_moves.log; exit 1; }; \
+	ECO_PATCHED_DEF=$(ECO_DIR)/patched.def ECO_TOUCHED=$(ECO_DIR)/touched.txt ECO_ROUTED_DEF=$(ECO_DIR)/routed.def \
+	ECO_REPORTS=$(FLOW_DIR)/reports \
+	  laypnr -exit flow/eco_route.tcl > $(FLOW_DIR)/eco_route.log 2>&1 || { tail -20 $(FLOW_DIR)/eco_route.log; exit 1; }; \
+	python3 flow/eco_splice.py $(ECO_DIR)/patched.def $(ECO_DIR)/routed.def $(ECO_DIR)/touched.txt $(ECO_DIR)/final.def \
+	  > $(FLOW_DIR)/eco_splice.log 2>&1 || { tail -20 $(FLOW_DIR)/eco_splice.log; exit 1; }; \
+	ECO_FINAL_DEF=$(ECO_DIR)/final.def \
+	  laypnr -exit flow/eco_finish.tcl > $(FLOW_DIR)/eco_finish.log 2>&1 || { tail -20 $(FLOW_DIR)/eco_finish.log; exit 1; }; \
+	cp $(ECO_DIR)/final.def $(FINAL_DEF); \
+	cp $(ECO_START)/reports/spare_map.rpt $(ECO_START)/reports/chains.rpt $(FLOW_DIR)/reports/; \
+	echo "Fix stage: $$(( $$(date +%s) - start )) s" | tee $(FLOW_DIR)/reports/eco_time.rpt
+	grep -E "^ECO MOVES" $(FLOW_DIR)/eco_moves.log
+	tail -3 $(FLOW_DIR)/eco_splice.log
+	cat $(FLOW_DIR)/reports/final_summary.rpt
+endif
 
 # Equivalence of the placed netlist, scan flops swapped in, with the RTL
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real folder behind build/, with its inputs one level down.
-$(EQUIV_DIR)/equivalent: $(SYNTH_NETLIST) $(PLACED_ODB)
+# A fix names its final netlist and the start's synthesis stages instead.
+# The final netlist's stitched scan outputs (EQUIV_REMOVE_PORTS) are taken
+# off both sides; the scan flush checks them.
+EQUIV_NETLIST      ?= $(FLOW_DIR)/placed.v
+EQUIV_STAGES       ?= $(SYNTH_DIR)/stages
+EQUIV_INPUTS       ?= $(SYNTH_NETLIST) $(PLACED_ODB)
+EQUIV_REMOVE_PORTS ?=
+$(EQUIV_DIR)/equivalent: $(EQUIV_INPUTS)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref --top $(TOP) $(foreach l,$(SLOW_LIBS),--lib $(l)) -o $(EQUIV_DIR)/in/ref.v \
+	  $(foreach p,$(EQUIV_REMOVE_PORTS),--remove-port $(p)) \
 	  --findings $(EQUIV_DIR)/in/findings.txt $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
-	cp $(FLOW_DIR)/placed.v $(EQUIV_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
+	for port in $(EQUIV_REMOVE_PORTS); do \
+	  perl -0pi -e "s/,\\s*$$port\\)/)/; s/\\boutput (\\[[0-9:]+\\] )?$$port;/wire \$$1$$port;/" $(EQUIV_DIR)/in/net.v; \
+	done
+	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
 	( echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
