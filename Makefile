@@ -90,6 +90,9 @@ SPARES_SOURCES ?=
 CTS_HOOK      ?=
 CTS_SETTINGS  ?=
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+# A metal-only fix: the start's flow folder and the clock pin moves
+ECO_START     ?=
+ECO_MOVES     ?=
 
 # =============================================================================
 # Content stamps
@@ -140,13 +143,17 @@ $(STAMP_DIR)/gds: flow/stream.py FORCE
 $(STAMP_DIR)/views: flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
 	$(stamp)
 
+$(STAMP_DIR)/eco: flow/eco_moves.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl tools/layout_hooks.tcl $(ECO_MOVES) FORCE
+	$(stamp)
+
 export TOP THREADS RTL_FILES TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RC_TCL RCX_RULES DONT_USE SYNTH_DONT_USE
 export SDC_FUNC SDC_SHIFT SDC_DIR SYNTH_DIR SYNTH_NETLIST FLOW_DIR FLOORPLAN_TCL FROZEN_DEF SPARES_HOOK CTS_HOOK CTS_SETTINGS
 
 .PHONY: all synth floorplan place stitch spares cts route finish gds equivalence early clean cases model-test \
-        check-floorplan check-spares signoff-ci ci picture picture-final picture-congestion picture-units signoff signoff-one views \
+        check-floorplan check-spares signoff-ci signoff-lock ci picture picture-final picture-congestion picture-units signoff signoff-one views \
         revb-sources revb-model-test revb150-sources revb150-model-test revb4l-sources revb4l-model-test \
-        revb4l-base revb4l-feed-points path-groups route-trial capture-distance power-breakdown read-nets
+        revb4l-base revb4l-feed-points path-groups route-trial capture-distance power-breakdown read-nets \
+        clock-trace move-estimate
 
 all: place
 
@@ -194,15 +201,20 @@ CHECK_UTIL_MIN ?= 49
 CHECK_UTIL_MAX ?= 55
 REVB_UTIL_MAX  ?= 58
 SPARE_DISTANCE ?= 115
-check-floorplan: $(PLACED_DEF)
-	CHECK_DEF=$(PLACED_DEF) CHECK_FLOW="$(FLOW_SCRIPTS) flow/place.tcl" \
+# A layout after placement is checked with the utilization of the placed
+# layout that it grew from (CHECK_PLACED_DEF)
+CHECK_FLOORPLAN_DEF ?= $(PLACED_DEF)
+CHECK_SPARES_DEF    ?= $(SPARED_DEF)
+CHECK_PLACED_DEF    ?=
+check-floorplan: $(CHECK_FLOORPLAN_DEF)
+	CHECK_DEF=$(CHECK_FLOORPLAN_DEF) CHECK_FLOW="$(FLOW_SCRIPTS) flow/place.tcl" CHECK_PLACED_DEF=$(CHECK_PLACED_DEF) \
 	CHECK_UTIL_MIN=$(CHECK_UTIL_MIN) CHECK_UTIL_MAX=$(CHECK_UTIL_MAX) \
 	$(LAYOUT_CHECK) checks/floorplan_targets.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|FLOORPLAN)" $(FLOW_DIR)/check_floorplan.log; \
 	  [ $$status -eq 0 ] && grep -q "^FLOORPLAN TARGETS PASS" $(FLOW_DIR)/check_floorplan.log
 
-check-spares: $(SPARED_DEF)
-	CHECK_DEF=$(SPARED_DEF) CHECK_FLOW="$(FLOW_SCRIPTS) flow/place.tcl" \
+check-spares: $(CHECK_SPARES_DEF)
+	CHECK_DEF=$(CHECK_SPARES_DEF) CHECK_FLOW="$(FLOW_SCRIPTS) flow/place.tcl" CHECK_PLACED_DEF=$(CHECK_PLACED_DEF) \
 	CHECK_UTIL_MIN=$(CHECK_UTIL_MIN) CHECK_UTIL_MAX=$(CHECK_UTIL_MAX) \
 	CHECK_SPARES=1 CHECK_SPARE_DISTANCE=$(SPARE_DISTANCE) \
 	$(LAYOUT_CHECK) checks/floorplan_targets.tcl > $(FLOW_DIR)/check_spares.log 2>&1; \
@@ -256,6 +268,37 @@ read-nets: $(ROUTED_ODB)
 	  || { tail -5 $(FLOW_DIR)/reports/read_nets.rpt; exit 1; }
 	sed -n '/^macro/,$$p' $(FLOW_DIR)/reports/read_nets.rpt
 
+# Clock paths of the port registers beyond TRACE_LIMIT_NS from the clock's
+# mean and of the spare groups named, stage by stage, with the free tree nets
+# within reach, on the final layout at both corners
+TRACE_DIR          = $(FLOW_DIR)/trace
+TRACE_LIMIT_NS     ?= 0.20
+TRACE_REACH_UM     ?= 400
+TRACE_SPARE_GROUPS ?= 04 18 78
+clock-trace: $(FINAL_DEF)
+	mkdir -p $(TRACE_DIR)
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	  TRACE_DEF=$(FINAL_DEF) TRACE_CORNER=$$corner TRACE_LIBS="$$libs" TRACE_DIR=$(TRACE_DIR) \
+	  TRACE_LIMIT_NS=$(TRACE_LIMIT_NS) TRACE_REACH_UM=$(TRACE_REACH_UM) TRACE_SPARE_GROUPS="$(TRACE_SPARE_GROUPS)" \
+	  openroad -threads $(THREADS) -exit -no_init flow/clock_trace.tcl > $(TRACE_DIR)/$$corner.log 2>&1 \
+	    || { tail -5 $(TRACE_DIR)/$$corner.log; exit 1; }; \
+	done
+	head -2 $(TRACE_DIR)/trace_slow.rpt $(TRACE_DIR)/trace_fast.rpt
+
+# Effect of the clock pin moves in ECO_MOVES on the final layout, from the
+# traced parasitics and the change that placement estimates give
+move-estimate: $(TRACE_DIR)/trace_slow.spef
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	  ESTIMATE_DEF=$(FINAL_DEF) ESTIMATE_CORNER=$$corner ESTIMATE_LIBS="$$libs" \
+	  ESTIMATE_SPEF=$(TRACE_DIR)/trace_$$corner.spef ESTIMATE_MOVES=$(ECO_MOVES) \
+	  ESTIMATE_REPORT=$(TRACE_DIR)/estimate_$$corner.rpt \
+	  openroad -threads $(THREADS) -exit -no_init flow/clock_move_estimate.tcl > $(TRACE_DIR)/estimate_$$corner.log 2>&1 \
+	    || { tail -5 $(TRACE_DIR)/estimate_$$corner.log; exit 1; }; \
+	done
+	sed -n '/^figure/,/^$$/p' $(TRACE_DIR)/estimate_slow.rpt $(TRACE_DIR)/estimate_fast.rpt
+
 # =============================================================================
 # GDS
 # =============================================================================
@@ -281,16 +324,19 @@ signoff:
 	$(MAKE) revb-signoff-one || status=1; \
 	$(MAKE) revb150-signoff-one || status=1; \
 	$(MAKE) revb4l-signoff-one || status=1; \
+	$(MAKE) revb4l-eco1-signoff-one || status=1; \
 	exit $$status
 
 # One revision: whole sign-off of its configuration, own checks and views.
-# LEVEL_CHECKS names the own checks of one level only. Every check runs,
-# whichever fails, so that a miss of one hides none of the others.
+# OWN_CHECKS are those of every level unless a level names its own, and
+# LEVEL_CHECKS those of one level only. Every check runs, whichever fails,
+# so that a miss of one hides none of the others.
+OWN_CHECKS   ?= check-floorplan check-spares check-scan check-xprop check-skew check-base-layers
 LEVEL_CHECKS ?=
 signoff-one: $(FINAL_DEF) $(FINAL_GDS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k check-floorplan check-spares check-scan check-xprop check-skew check-base-layers $(LEVEL_CHECKS) views || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) $(LEVEL_CHECKS) views || status=1; \
 	exit $$status
 
 # =============================================================================
@@ -313,18 +359,24 @@ views: $(VIEW_DIR)/$(TOP).lef
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci
 
+signoff-lock:
+	signoff run $(SIGNOFF_CONFIG) --only lock -j $(THREADS) --out $(BUILD)/signoff/lock
+
 # Revision B's flow reads revision A's final layout, and the speed grade's
 # and the derivative's read revision B's, so CI takes both to their final
 # DEF and checks their spares and base layers on the way. Every level is
-# placed and held to its constraints by the early sign-off.
+# placed and held to its constraints by the early sign-off. The metal fix
+# has no layout of its own before the derivative's final one, so CI checks
+# its lock alone.
 ci: model-test signoff-ci place check-floorplan equivalence early finish check-spares check-base-layers \
     revb-model-test revb-signoff-ci revb-place revb-check-floorplan revb-equivalence revb-early \
     revb-finish revb-check-base-layers \
     revb150-model-test revb150-signoff-ci revb150-place revb150-check-floorplan revb150-early \
-    revb4l-model-test revb4l-signoff-ci revb4l-check-lane-gate revb4l-place revb4l-check-floorplan revb4l-equivalence revb4l-early
+    revb4l-model-test revb4l-signoff-ci revb4l-check-lane-gate revb4l-place revb4l-check-floorplan revb4l-equivalence revb4l-early \
+    revb4l-eco1-signoff-lock
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(EQUIV_DIR) $(EARLY_DIR) $(REVB) $(REVB150) $(REVB4L)
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(EQUIV_DIR) $(EARLY_DIR) $(REVB) $(REVB150) $(REVB4L) $(REVB4L_ECO1)
 
 # =============================================================================
 # Revision B
@@ -360,7 +412,7 @@ revb-model-test: $(REVB_SRC)/patched
 # Revision B's layout starts from revision A's final layout
 REVB_LAYOUT := route-trial capture-distance floorplan place stitch spares cts route finish gds signoff-one check-floorplan check-spares early \
                equivalence picture picture-final picture-congestion picture-units views base-layers-digest \
-               check-base-layers path-groups read-nets
+               check-base-layers path-groups read-nets clock-trace move-estimate layer-digest check-layers
 $(addprefix revb-,$(REVB_LAYOUT)): $(FINAL_DEF)
 
 revb-%: $(REVB_SRC)/patched
@@ -460,8 +512,53 @@ revb4l-%: $(REVB4L_SRC)/patched
 	  PICTURE_LEVEL="four-lane derivative" \
 	  FROZEN_DEF=$(REVB_FINAL_DEF) SIGNOFF_CONFIG=signoff/$(TOP)_revb_4l.toml \
 	  BASE_LAYERS_DIGEST=checks/base_layers/$(TOP)-revb-4l.txt \
+	  LAYER_DIGEST=checks/layers/$(TOP)-revb-4l.txt LAYER_DIGEST_LABEL="$(REVB4L_LAYER_LABEL)" \
 	  CHECK_UTIL_MAX=$(REVB_UTIL_MAX) BENCH_ARGS=+cases=$(REVB4L_SRC)/tests/cases \
-	  LEVEL_CHECKS="check-spare-gates check-lane-gate"
+	  OWN_CHECKS="check-floorplan check-spares check-scan check-xprop check-base-layers" \
+	  LEVEL_CHECKS="check-lane-gate check-layers"
+
+# =============================================================================
+# Metal-only fix of the four-lane derivative
+# =============================================================================
+
+# The fix starts from the derivative's final layout as make rebuilds it,
+# which must equal release 1.4 in its cells and in every layer. It moves
+# clock pins between nets of the clk_core tree and routes the touched nets
+# alone. Any target runs on it as revb4l-eco1-TARGET, in build/revb4l_eco1,
+# with the derivative's sources. The start keeps its sign-off; the port
+# skew and spare-gate checks are the fix's.
+REVB4L_ECO1        := $(BUILD)/revb4l_eco1
+REVB4L_FINAL_DEF   := $(REVB4L)/flow/final.def
+REVB4L_FINAL_GDS   := $(REVB4L)/flow/$(TOP).gds
+REVB4L_LAYER_LABEL := four-lane derivative, release 1.4 (commit 38208a0, run r31)
+
+# Layers that a metal-only fix may change: routing and cut layers of the
+# signal wiring, with their pin and text shapes
+ECO_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
+
+$(REVB4L_FINAL_DEF) $(REVB4L_FINAL_GDS) &: $(REVB_FINAL_DEF) $(REVB4L_SRC)/patched
+	$(MAKE) revb4l-gds
+
+ECO1_LAYOUT := finish gds signoff-one views picture-final check-base-layers check-layers check-floorplan check-spares \
+               check-scan check-skew check-spare-gates equivalence
+$(addprefix revb4l-eco1-,$(ECO1_LAYOUT)): $(REVB4L_FINAL_GDS)
+
+revb4l-eco1-%: $(REVB4L_SRC)/patched
+	$(MAKE) $* BUILD=$(REVB4L_ECO1) RTL_DIR=$(REVB4L_SRC)/rtl TB_DIR=$(REVB4L_SRC)/tb \
+	  ECO_START=$(REVB4L)/flow ECO_MOVES=eco/revb4l_eco1_moves.tcl \
+	  PICTURE_LEVEL="four-lane derivative, metal fix" \
+	  SIGNOFF_CONFIG=signoff/$(TOP)_revb_4l_eco1.toml \
+	  BASE_LAYERS_DIGEST=checks/base_layers/$(TOP)-revb-4l.txt \
+	  LAYER_DIGEST=checks/layers/$(TOP)-revb-4l.txt LAYER_ALLOWED="$(ECO_LAYERS)" \
+	  CHECK_UTIL_MAX=$(REVB_UTIL_MAX) CHECK_PLACED_DEF=$(REVB4L)/flow/spared.def \
+	  CHECK_FLOORPLAN_DEF=$(REVB4L_ECO1)/flow/final.def CHECK_SPARES_DEF=$(REVB4L_ECO1)/flow/final.def \
+	  SCAN_LAYOUTS=$(REVB4L_ECO1)/flow/final.def SCAN_CHAINS=$(REVB4L)/flow/reports/chains.rpt \
+	  SKEW_LAYOUTS=$(REVB4L_ECO1)/flow/final.def SPARE_LAYOUTS=$(REVB4L_ECO1)/flow/final.def \
+	  EQUIV_NETLIST=$(REVB4L_ECO1)/flow/final.v EQUIV_STAGES=$(REVB4L)/synth/stages \
+	  EQUIV_INPUTS=$(REVB4L_ECO1)/flow/final.v EQUIV_REMOVE_PORTS=scan_out \
+	  BENCH_ARGS=+cases=$(REVB4L_SRC)/tests/cases \
+	  OWN_CHECKS="check-floorplan check-spares check-scan check-skew check-spare-gates check-lane-gate \
+	              check-base-layers check-layers equivalence"
 
 include tools/flow.mk
 include tools/sim.mk

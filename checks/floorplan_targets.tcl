@@ -5,7 +5,8 @@
 # Usage: make check-floorplan, make check-spares
 # Environment: TECH_LEF, CELL_LEF, MACRO_LEFS, CHECK_DEF, CHECK_FLOW (flow scripts),
 # CHECK_UTIL_MIN and CHECK_UTIL_MAX (percent), and for a layout with spares
-# CHECK_SPARES=1 and CHECK_SPARE_DISTANCE (um)
+# CHECK_SPARES=1 and CHECK_SPARE_DISTANCE (um). A layout after placement names
+# the placed layout that it grew from in CHECK_PLACED_DEF.
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
@@ -80,14 +81,58 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The utilization target holds at placement. The tree and the repairs of a
+# later layout add cells to it, so such a layout is measured on the placed
+# layout that it grew from, read as text: cells by master, spares by name.
+set basis "this layout"
+if {[info exists ::env(CHECK_PLACED_DEF)] && $::env(CHECK_PLACED_DEF) ne ""} {
+  set basis $::env(CHECK_PLACED_DEF)
+  set cell_area  0.0
+  set spare_area 0.0
+  set placed_cells 0
+  set in_components 0
+  set file [open $basis r]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^COMPONENTS } $line]} {
+      set in_components 1
+      continue
+    }
+    if {[regexp {^END COMPONENTS} $line]} {
+      break
+    }
+    if {!$in_components || ![regexp {^\s*- (\S+) (\S+)} $line -> name master_name]} {
+      continue
+    }
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+      fail "placed layout $basis: unknown master $master_name"
+      continue
+    }
+    if {[$master isBlock] || [$master isFiller] || [string match "*_tap*" $master_name]} {
+      continue
+    }
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[string match "spare_g*" $name]} {
+      set spare_area [expr {$spare_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
+    incr placed_cells
+  }
+  close $file
+  if {$placed_cells == 0} {
+    fail "placed layout $basis holds no cells"
+  }
+}
+
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 set with_spares [expr {100.0 * ($cell_area + $spare_area) / ($core_area - $macro_area)}]
 if {$utilization < $::env(CHECK_UTIL_MIN) || $utilization > $::env(CHECK_UTIL_MAX)} {
   fail [format "utilization %.1f%% outside %s%% to %s%%" $utilization $::env(CHECK_UTIL_MIN) $::env(CHECK_UTIL_MAX)]
 } else {
-  pass [format "utilization %.1f%% without spares, %.1f%% with them (cells %.0f um2, spares %.0f um2, core %.0f um2, macros %.0f um2)" \
-    $utilization $with_spares $cell_area $spare_area $core_area $macro_area]
+  pass [format "utilization %.1f%% without spares, %.1f%% with them (cells %.0f um2, spares %.0f um2, core %.0f um2, macros %.0f um2, of %s)" \
+    $utilization $with_spares $cell_area $spare_area $core_area $macro_area $basis]
 }
 
 # =============================================================================
@@ -375,9 +420,28 @@ if {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES)} {
         set pin [[$iterm getMTerm] getName]
         if {[$iterm isOutputSignal]} {
           if {$kind eq "clock_gate" && $net ne "NULL"} {
-            foreach other [$net getITerms] {
-              if {$other ne $iterm && ![regexp "^${group}_dffrs?\$" [[$other getInst] getName]]} {
-                fail "spare [$inst getName] drives [[$other getInst] getName]"
+            # The tree below the gate, once built, holds buffers of the
+            # gate's own clock net
+            set nets [list $net]
+            while {[llength $nets] > 0} {
+              set nets [lassign $nets current]
+              foreach other [$current getITerms] {
+                if {[$other isOutputSignal]} {
+                  continue
+                }
+                set sink [$other getInst]
+                if {[regexp "^${group}_dffrs?\$" [$sink getName]]} {
+                  continue
+                }
+                if {[regexp "^clkbuf_.*_${group}_gated_clock\$" [$sink getName]]} {
+                  foreach output [$sink getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                      lappend nets [$output getNet]
+                    }
+                  }
+                  continue
+                }
+                fail "spare [$inst getName] drives [$sink getName]"
               }
             }
           } elseif {![string match "*tie*" $kind] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
