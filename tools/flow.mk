@@ -84,24 +84,34 @@ endif
 # Equivalence of the placed netlist, scan flops swapped in, with the RTL
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real folder behind build/, with its inputs one level down.
-# A fix names its final netlist and the start's synthesis stages instead.
-# The final netlist's stitched scan outputs (EQUIV_REMOVE_PORTS) are taken
-# off both sides; the scan flush checks them.
+# A fix compares its final netlist with the start's placed netlist
+# (EQUIV_REFERENCE), which the start's own run proves equal to the RTL, so
+# the two proofs together tie the fix to the RTL. The final netlist's
+# stitched scan outputs (EQUIV_REMOVE_PORTS) are taken off both sides; the
+# scan flush checks them.
 EQUIV_NETLIST      ?= $(FLOW_DIR)/placed.v
 EQUIV_STAGES       ?= $(SYNTH_DIR)/stages
 EQUIV_INPUTS       ?= $(SYNTH_NETLIST) $(PLACED_ODB)
+EQUIV_REFERENCE    ?=
+EQUIV_BOXES        ?=
 EQUIV_REMOVE_PORTS ?=
 $(EQUIV_DIR)/equivalent: $(EQUIV_INPUTS)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	gatesyn ref --top $(TOP) $(foreach l,$(SLOW_LIBS),--lib $(l)) -o $(EQUIV_DIR)/in/ref.v \
-	  $(foreach p,$(EQUIV_REMOVE_PORTS),--remove-port $(p)) \
-	  --findings $(EQUIV_DIR)/in/findings.txt $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
+	if [ -n "$(EQUIV_REFERENCE)" ]; then \
+	  cp $(EQUIV_REFERENCE) $(EQUIV_DIR)/in/ref.v && cp $(EQUIV_BOXES) $(EQUIV_DIR)/in/ref.v.boxes || exit 1; \
+	else \
+	  gatesyn ref --top $(TOP) $(foreach l,$(SLOW_LIBS),--lib $(l)) -o $(EQUIV_DIR)/in/ref.v \
+	    $(foreach p,$(EQUIV_REMOVE_PORTS),--remove-port $(p)) \
+	    --findings $(EQUIV_DIR)/in/findings.txt $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 || exit 1; \
+	fi
 	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
 	for port in $(EQUIV_REMOVE_PORTS); do \
-	  perl -0pi -e "s/,\\s*$$port\\)/)/; s/\\boutput (\\[[0-9:]+\\] )?$$port;/wire \$$1$$port;/" $(EQUIV_DIR)/in/net.v; \
+	  for netlist in $(if $(EQUIV_REFERENCE),ref.v) net.v; do \
+	    perl -0pi -e "s/,\\s*$$port\\)/)/; s/\\boutput (\\[[0-9:]+\\] )?$$port;/wire \$$1$$port;/" $(EQUIV_DIR)/in/$$netlist; \
+	  done; \
 	done
-	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
+	$(if $(EQUIV_STAGES),cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages)
 	( echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -115,7 +125,7 @@ $(EQUIV_DIR)/equivalent: $(EQUIV_INPUTS)
 	  echo "clock: ['clk_core', 'clk_cfg']"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0, test_mode: 0}"; \
-	  echo "hints: ['in/stages']"; \
+	  $(if $(EQUIV_STAGES),echo "hints: ['in/stages']";) \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 3600"; \
 	  echo "report_json: report.json" ) > $(EQUIV_DIR)/job.yaml
