@@ -150,7 +150,7 @@ export TOP THREADS RTL_FILES TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RC
 export SDC_FUNC SDC_SHIFT SDC_DIR SYNTH_DIR SYNTH_NETLIST FLOW_DIR FLOORPLAN_TCL FROZEN_DEF SPARES_HOOK CTS_HOOK CTS_SETTINGS
 
 .PHONY: all synth floorplan place stitch spares cts route finish gds equivalence early clean cases model-test \
-        check-floorplan check-spares signoff-ci signoff-lock ci picture picture-final picture-congestion picture-units signoff signoff-one views \
+        check-floorplan check-spares signoff-ci signoff-lock ci picture picture-eco picture-final picture-congestion picture-units signoff signoff-one views \
         revb-sources revb-model-test revb150-sources revb150-model-test revb4l-sources revb4l-model-test \
         revb4l-base revb4l-feed-points path-groups route-trial capture-distance power-breakdown read-nets \
         clock-trace move-estimate
@@ -235,6 +235,11 @@ PICTURE_LEVEL ?= revision A
 picture-final: $(FINAL_DEF)
 	PICTURE_WIDTH=1600 PICTURE_LEVEL="$(PICTURE_LEVEL)" \
 	$(PYTHON_EXE) flow/final_picture.py $(FINAL_DEF) $(FLOW_DIR)/reports/final_setup_func_slow.rpt $(FLOW_DIR)/final.png
+
+# Moved clock pins and the touched nets before and after a metal fix
+picture-eco: $(FINAL_DEF)
+	PICTURE_WIDTH=1400 $(PYTHON_EXE) flow/eco_picture.py $(ECO_START)/final.def $(FINAL_DEF) \
+	  $(FLOW_DIR)/eco/touched.txt $(FLOW_DIR)/reports/eco_moves.rpt $(FLOW_DIR)/eco_pins.png
 
 # Cells of each unit in a colour of their own, on the legal placement after
 # the clock tree
@@ -543,6 +548,13 @@ ECO1_LAYOUT := finish gds signoff-one views picture-final check-base-layers chec
                check-scan check-skew check-spare-gates equivalence
 $(addprefix revb4l-eco1-,$(ECO1_LAYOUT)): $(REVB4L_FINAL_GDS)
 
+# The fix's netlist is proved equal to the start's placed netlist, which the
+# start's own equivalence run ties to the RTL
+$(REVB4L)/equivalence/equivalent: $(REVB4L_FINAL_DEF)
+	$(MAKE) revb4l-equivalence
+
+revb4l-eco1-equivalence revb4l-eco1-signoff-one: $(REVB4L)/equivalence/equivalent
+
 revb4l-eco1-%: $(REVB4L_SRC)/patched
 	$(MAKE) $* BUILD=$(REVB4L_ECO1) RTL_DIR=$(REVB4L_SRC)/rtl TB_DIR=$(REVB4L_SRC)/tb \
 	  ECO_START=$(REVB4L)/flow ECO_MOVES=eco/revb4l_eco1_moves.tcl \
@@ -554,8 +566,9 @@ revb4l-eco1-%: $(REVB4L_SRC)/patched
 	  CHECK_FLOORPLAN_DEF=$(REVB4L_ECO1)/flow/final.def CHECK_SPARES_DEF=$(REVB4L_ECO1)/flow/final.def \
 	  SCAN_LAYOUTS=$(REVB4L_ECO1)/flow/final.def SCAN_CHAINS=$(REVB4L)/flow/reports/chains.rpt \
 	  SKEW_LAYOUTS=$(REVB4L_ECO1)/flow/final.def SPARE_LAYOUTS=$(REVB4L_ECO1)/flow/final.def \
-	  EQUIV_NETLIST=$(REVB4L_ECO1)/flow/final.v EQUIV_STAGES=$(REVB4L)/synth/stages \
-	  EQUIV_INPUTS=$(REVB4L_ECO1)/flow/final.v EQUIV_REMOVE_PORTS=scan_out \
+	  EQUIV_NETLIST=$(REVB4L_ECO1)/flow/final.v EQUIV_STAGES= EQUIV_REMOVE_PORTS=scan_out \
+	  EQUIV_REFERENCE=$(REVB4L)/flow/placed.v EQUIV_BOXES=$(REVB4L)/equivalence/in/ref.v.boxes \
+	  EQUIV_INPUTS="$(REVB4L_ECO1)/flow/final.v $(REVB4L)/equivalence/equivalent" \
 	  BENCH_ARGS=+cases=$(REVB4L_SRC)/tests/cases \
 	  OWN_CHECKS="check-floorplan check-spares check-scan check-skew check-spare-gates check-lane-gate \
 	              check-base-layers check-layers equivalence"

@@ -361,3 +361,45 @@ iterations, so the lane gate closes only in the load phase, between steps
 and after a lane is done. The iteration and step figures are held equal to
 release 1.3's rather than to a budget. A group's three ties serve 24 inputs,
 so each spare gate has a fourth tie cell.
+
+10. Metal-only fix of the four-lane derivative
+==============================================
+
+The findings on the plan to close the derivative's port-register window
+and spare-gate balance in metal only, their severity, the fix and the
+covering test or run are listed in the following table.
+
+====  ========================================  ==============  ========================================  ==================================================
+Id    Failing case                              Severity        Fix                                       Covered by
+====  ========================================  ==============  ========================================  ==================================================
+M1    The router's incremental mode also        high            Every untouched net is held as special    sign-off's frozen check: nets_rerouted equals the
+      moves neighbouring nets and clock                         wiring in a scratch session from the      10 touched nets, no cell added, removed, moved or
+      trunks, and marks of fixed wiring do                      DEF, the touched nets alone are routed,   resized; the per-layer comparison of the fix
+      not stop it: a trial ECO lost 24 ps of                    and their wiring is spliced into the      (run r35); every other net byte for byte equal
+      hold, four times group 04's gap.                          start's DEF; each set of moves is         in the spliced DEF (``flow/eco_splice.py``)
+                                                                judged on the re-extracted layout.
+M2    The start is checked on its cells         medium          A per-layer digest of release 1.4's       ``make revb4l-check-layers`` on the start (34
+      only, so a rebuild that routed one net                    GDS, from the rebuild of run r31 at       layers equal) and on the fix (9 metal and via
+      differently passes and the record                         commit 38208a0, is committed with its     layers changed, as allowed); seen to fail on a
+      misnames the masks that the fix cuts.                     generator; the start must equal it in     copy with one Metal3 wire moved (run r32)
+                                                                every layer.
+M3    A spare buffer as a clock driver is no    medium          No spare cell joins the tree. The move    the floorplan target check on the fix's final
+      faster than the leaf it bypasses,                         script refuses a spare cell's pin other   layout; seen to fail on a copy with a spare
+      breaks the spare rules, and takes the                     than a spare gate's clock, and the        buffer in the tree and on one with a register
+      only cell a hold or long-net fix has.                     floorplan check holds every spare's       below a spare gate's clock buffer (run r34)
+                                                                inputs on ties.
+M4    The start must equal release 1.4, so      medium          The start keeps its build, sign-off,      ``make signoff`` from a clean checkout with five
+      its skew and spare-gate checks fail in                    base-layer check and layer comparison;    levels (run r36)
+      every run and no make signoff can                         its skew and spare-gate checks and
+      pass at every level.                                      their pending rows move to the fix.
+====  ========================================  ==============  ========================================  ==================================================
+
+The same reading made three corrections. Release 1.4's port step judged
+lateness by its own trigger of 0.05 ns on placement estimates and walked up
+through buffers only, where the derivative's gated branches hold
+inverters (run r33). Sign-off's 0.277 ns is the largest offset over both
+modes and three corners, midway between early and late arrival, while the
+own check takes late arrivals in the functional mode, so the target names
+both. The 208 link-in registers are 101 link_rx registers behind two gates
+enabled by lin_ready, 103 link_tx registers behind two gates enabled by
+lout_valid or start, and 4 ungated ones.

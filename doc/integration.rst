@@ -186,55 +186,80 @@ crosses the block's edge. The unread inputs (``cfg_addr[1:0]`` and
 10. Spare cells and metal-only fixes
 ====================================
 
-Both revisions carry 84 to 86 groups of spare cells, spread so that every
+Every level carries 84 to 115 groups of spare cells, spread so that every
 standard cell lies within 115 um of a spare of each kind (section 13 of the
 specification). Every spare cell is named ``spare_gNN_KIND``. The spare map
-of each revision, with every spare cell's master, place and orientation, is
-written by the flow to ``build/flow/reports/spare_map.rpt`` and
-``build/revb/flow/reports/spare_map.rpt``, and ``make views`` copies it into
-the views as ``nlsolver_spares.rpt``.
+of each level, with every spare cell's master, place and orientation, is
+written by the flow to ``reports/spare_map.rpt`` in the level's flow folder,
+and ``make views`` copies it into the views as ``nlsolver_spares.rpt``.
 
-The released base layers of each revision are kept as a digest of every
+The released base layers of each level are kept as a digest of every
 cell's name, master, place and orientation, fill included, in
-``checks/base_layers/nlsolver.txt`` and ``checks/base_layers/nlsolver-revb.txt``.
-The digests are written by ``checks/base_layers.py``. Synthesis and every
-layout stage run at a fixed count of 8 threads, so ``make`` rebuilds the
-released layout exactly on any machine, and ``make check-base-layers`` and
-``make revb-check-base-layers`` compare a rebuild with the digest. They
-fail on any difference, and on a missing or unreadable input.
+``checks/base_layers/`` (written by ``checks/base_layers.py``). The
+four-lane derivative's release 1.4 layout is also kept layer by layer: the
+digest ``checks/layers/nlsolver-revb-4l.txt`` hashes every shape of every
+GDS layer, wires, vias and cell contents, and was written by
+``checks/layer_digest.py`` from the rebuild of commit 38208a0 in run r31.
+Synthesis and every layout stage run at a fixed count of 8 threads, so
+``make`` rebuilds a released layout exactly on this machine, and
+``make check-base-layers`` and ``make revb4l-check-layers`` compare a
+rebuild with the digests. They fail on any difference, and on a missing
+or unreadable input.
 
-A metal-only fix of a released revision is built as follows:
+A metal-only fix of a released level is built as follows. The derivative's
+fix of release 1.5 (level ``nlsolver-revb-4l-eco1``) ran exactly so.
 
-1. Rebuild the revision with ``make gds`` (or ``make revb-gds``) and run its
-   base-layer check. The fix may start only from a rebuild that passes.
-2. Write the fix as a script of its own on the routed database of that
-   start (``final.odb``), with its own make rule and build folder. It must
-   not go through the ordinary stage rules, which would lay the design out
-   afresh from synthesis. The script reconnects spare cells and routes the
-   touched nets incrementally, and writes its own final database, DEF,
-   netlist and GDS.
-3. Give the fix its own sign-off configuration with the same limits and a
-   ``[frozen]`` table whose start is the released final layout, keeping
-   ``base_layers``, ``pins``, ``pin_order`` and ``outline``.
-4. Run the own checks on the fix's final layout and netlist: the scan flush
-   on its final netlist with the start's chain report, the floorplan target
-   check, the port skew check, and the base-layer check against the
-   released digest, which must still pass.
-5. Any change of function needs a request or a failing case that the host
+1. Rebuild the level with ``make gds`` (``make revb4l-gds``) and check it
+   against both digests. The fix may start only from a rebuild that
+   passes both.
+2. Trace the miss on the routed start before any move, and estimate each
+   move (``make revb4l-clock-trace``, ``make revb4l-move-estimate``).
+3. List the moves in a file of the fix (``eco/revb4l_eco1_moves.tcl``). A
+   clock pin moves only to another net of the same clock and polarity,
+   below the same gate enables, onto a net left with fewer than 8 sinks.
+   No spare cell joins the clock tree, and no cell is added, removed,
+   moved or resized.
+4. ``make revb4l-eco1-finish`` runs the fix's own stage on the start's
+   final database: the moves, the touched nets routed alone in a scratch
+   session that holds every other net as special wiring, their wiring
+   spliced into the start's DEF, and the fix's database, netlist and
+   reports. It never runs the ordinary stage rules.
+5. The fix's sign-off configuration has the start's limits and a
+   ``[frozen]`` table against the start's final layout keeping
+   ``base_layers``, ``pins``, ``pin_order``, ``outline`` and ``logic``.
+   Its ``nets_rerouted`` must equal the count of touched nets.
+6. The own checks run on the fix's final layout and netlist: equivalence
+   with the start's placed netlist (which the start's own run proves equal
+   to the RTL), the scan flush with the start's chain report, the
+   floorplan target check, the port skew check, the spare-gate check, the
+   lane-gate property, the base-layer check and the layer comparison,
+   which lists the masks that the fix changes.
+7. Any change of function needs a request or a failing case that the host
    cannot avoid, and a new revision code in the revision field of ID.
+
+The derivative's fix moved 7 clock pins and touched 10 nets. Its stage ran
+in 41 s and its whole sign-off in about 35 minutes. It changes 9 masks:
+Metal1 to Metal5 and Via1 to Via4; the other 25 layers of the GDS are equal
+to release 1.4. The rule missed three things that the fix found. The
+cell digest alone could not show that a rebuild's wiring was unchanged,
+so the per-layer digest was added. The start's own skew and spare-gate
+checks could never pass once the start had to equal the release, so they
+moved to the fix. And a gate moved up one stage takes a branch from a net
+200 to 300 um away, so a metal fix of the clock costs power: 8 uW here
+(run r35).
 
 In the four-lane derivative every spare group's two flops hang on a spare
 clock gate, ``spare_gNN_clock_gate``, whose GATE and SCE are tied low by
 ``spare_gNN_tie_low3``. A fix there that uses a spare flop moves that
 gate's GATE pin in metal to the group's high tie net ``spare_gNN_high``,
 or to the enable net of a functional clock gate for a gated bit, and its
-sign-off runs ``make revb4l-check-spare-gates`` on the fix's routed layout
-as well as the checks of step 4. That check opens every spare gate by case
-analysis and reports each spare flop's clock arrival against its
-neighbours and its hold slack, so the fix can look up the group it uses
-before it is drawn.
-
-No such fix has been made. The rule above has not been exercised.
+sign-off runs the spare-gate check on the fix's routed layout as well as
+the checks of step 6. That check opens every spare gate by case analysis
+and reports each spare flop's clock arrival against its neighbours and its
+hold slack, so the fix can look up the group it uses before it is drawn.
+Release 1.5 moved the clock pins of the spare gates of groups 18, 46, 67,
+77 and 78 to other nets (section 15.12 of the specification); the spare
+map's places are unchanged.
 
 11. Speed grade at 150 MHz
 ==========================

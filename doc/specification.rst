@@ -1509,10 +1509,17 @@ derivative's own.
   up the tree when it is more than 0.05 ns late, not 0.12 ns. The link-in
   group holds 208 registers over a pin band 620 um long. The lane gates
   make the tree about 0.3 ns deeper than in release 1.3, and the step
-  found no move in run r30, which leaves the link-in registers up to
-  0.277 ns after the mean arrival of ``clk_core`` at sign-off, over the
-  window of 0.25 ns (an open item). Registers without a clock arrival, the
-  spare flops behind their closed gates, stay out of the mean.
+  found no move in run r30, which left release 1.4's link-in registers up
+  to 0.277 ns after the mean arrival of ``clk_core`` at sign-off, over the
+  window of 0.25 ns. Registers without a clock arrival, the spare flops
+  behind their closed gates, stay out of the mean.
+- Release 1.5 is a metal-only fix of release 1.4's layout
+  (``eco/revb4l_eco1_moves.tcl``, integration notes section 10). Both
+  link-in beat gates take their clock one buffer stage up, from
+  ``clknet_leaf_6_clk_core`` to its parent ``clknet_6_0__f_clk_core``, which
+  brings their 101 registers about 0.17 ns earlier. Every port register then
+  lies within 0.154 ns of the clock's mean by the own check and within
+  0.165 ns at sign-off (run r35).
 - The spare groups are measured by kind and held FIRM once placed, with
   the spread check at 115 um. Each group holds a spare clock gate and a
   fourth tie cell (section 15.12). Run r30 has 115 groups, 1,840 cells and
@@ -1707,7 +1714,27 @@ hold slack fed from the nearest     not measured          +0.106 ns slow,
 register, worst                                           +0.014 ns fast
 ==================================  ====================  ====================
 
-The two flops of group 04 lie 6 ps beyond the target at the slow corner,
-and the own check lists them as an open item. A gate shared by up to four
+In release 1.4 the two flops of group 04 lay 6 ps beyond the target at
+the slow corner. Release 1.5's metal fix moves the clock pins of five spare
+gates to other nets of the tree, as listed in the following table, with
+the flops' offsets from their neighbours' mean at the slow corner before
+and after (runs r33 and r35).
+
+========  ===========================  ===========================  ==========  ==========
+Group     From                         To                           r30 (ns)    r35 (ns)
+========  ===========================  ===========================  ==========  ==========
+04        not moved                    not moved                    +0.156      +0.134
+18        clknet_leaf_44_clk_core      clknet_leaf_40_clk_core      +0.090      +0.022
+78        clknet_leaf_44_clk_core      clknet_leaf_40_clk_core      +0.027      -0.014
+46        clknet_leaf_131_clk_core     clknet_leaf_49_clk_core      +0.016      -0.011
+67        clknet_leaf_72_clk_core      clknet_leaf_71_clk_core      +0.060      +0.076
+77        clknet_leaf_73_clk_core      clknet_leaf_74_clk_core      +0.057      +0.107
+========  ===========================  ===========================  ==========  ==========
+
+Groups 18 and 78 leave group 04's net, which then drives its gate sooner.
+Group 46's neighbours are the link-in registers that the fix moves
+earlier, and groups 67 and 77 reach a net that passes nearer. Every spare flop then lies
+within 0.140 ns of its neighbours at the slow corner and 0.089 ns at the
+fast corner, with hold margin at both. A gate shared by up to four
 groups drew 0.45 mW in run r28, but its branch of up to 180 um took a
 buffer below it, and the tree builder then hung it up to 0.5 ns early.

@@ -59,3 +59,18 @@ nlsolver-revb-4l,setup_slack_ns,0.392878
 nlsolver-revb-4l,synth_cells,67157
 nlsolver-revb-4l,timed_endpoints,41996
 nlsolver-revb-4l,wire_length_um,4.98556e+06
+nlsolver-revb-4l-eco1,bench_iter_cycles,69
+nlsolver-revb-4l-eco1,bench_step_cycles,201
+nlsolver-revb-4l-eco1,cell_area_um2,1.24019e+06
+nlsolver-revb-4l-eco1,core_area_um2,2.64371e+06
+nlsolver-revb-4l-eco1,die_area_um2,2.71951e+06
+nlsolver-revb-4l-eco1,excepted_endpoints,2302
+nlsolver-revb-4l-eco1,exceptions,17
+nlsolver-revb-4l-eco1,hold_slack_ns,0.057872
+nlsolver-revb-4l-eco1,max_delays_ns,77.35
+nlsolver-revb-4l-eco1,period_ns,7.35
+nlsolver-revb-4l-eco1,power_mw,19.8203
+nlsolver-revb-4l-eco1,setup_slack_ns,0.392882
+nlsolver-revb-4l-eco1,synth_cells,67157
+nlsolver-revb-4l-eco1,timed_endpoints,41996
+nlsolver-revb-4l-eco1,wire_length_um,4.98563e+06
