@@ -13,6 +13,10 @@ in the same way; on the start and on set 5 it gave sign-off's figures to
 against the start. Offsets are at the slow corner, port registers from the
 clock's mean arrival and spare flops from their neighbours' mean.
 
+``make revb4l-move-estimate`` ran on sets 1, 2 and 4 before they were
+routed. The later sets recombine moves that those estimated and routed,
+but for group 78 on leaf_40, which was judged on its routed layout alone.
+
 1. Attempts
 ===========
 
@@ -36,10 +40,10 @@ Set   Moves                                              Nets   Clock wire  Chec
                                                                             they saved
 5     sets 3 and 4 with group 78 to leaf_40, groups      14     -81 um      link-in +0.154 ns; every     19.820 mW
       22, 27 and 55 left out                                                spare flop within 0.147 ns
-6     set 5 and groups 98 and 15 to nearer nets, 43     16     -           every spare flop within      19.826 mW
-      left out                                                              0.147 ns
+6     set 5 and groups 98 and 15 to nearer nets,         16     -           every spare flop within      19.826 mW
+      group 43 left out                                                     0.147 ns
 7     beat gates, group 46 and four nearer nets, with    12     -           group 04 +0.191 ns, group    19.815 mW
-      group 04 to leaf_43 in place of groups 18 and 78                      05 +0.194 ns, over
+      group 04 to leaf_43, not groups 18 and 78                             05 +0.194 ns, over
 8     set 5 without group 43                             12     -           every spare flop within      19.819 mW
                                                                             0.147 ns (group 99)
 9     set 8 without groups 29 and 30 (released)          10     -           link-in +0.154 ns; every     see r35

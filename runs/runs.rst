@@ -55,6 +55,10 @@ r31  38208a0       3      signed off   +0.286    0         +0.045     1 [6]     
 r31  38208a0 B     3      signed off   +0.701    0         +0.026     0 [8]     0    951,889      60,325 [5]  r31_release_1_4.rst
 r31  38208a0 G     3      signed off   +0.156    0         +0.037     9 [6]     0    960,344      61,762 [5]  r31_release_1_4.rst
 r31  38208a0 D     4      signed off   +0.393    0         +0.058     1 [6]     0    1,240,186    79,625 [5]  r31_release_1_4.rst
+r32  735872a D     4      layers [19]  +0.393    0         +0.058     1 [6]     0    1,240,186    79,625 [5]  r32_derivative_fix_start.rst
+r33  f2137fa D     4      analysis     -         -         -          -         -    1,240,186    79,625 [5]  r33_derivative_fix_diagnosis.rst
+r34  2bf9796 E     4      routed [20]  +0.393    0         +0.058     1 [6]     0    1,240,186    79,625 [5]  r34_derivative_fix_attempts.rst
+r35  2bf9796 E     4      signed off   +0.393    0         +0.058     1 [6]     0    1,240,186    79,625 [5]  r35_derivative_fix_final.rst
 ===  ============  =====  ===========  ========  ========  =========  ========  ===  ===========  ==========  ==============================
 
 [1] overflowed gcell edges of a trial global route outside the flow, 109 of
@@ -86,7 +90,12 @@ routed timing; sign-off ran the power check alone. [17] trial b of three
 layouts in a scratch folder, the flow's own timing. [18] sign-off of every
 check but DRC, LVS, mutants and coverage, which wrote the derivative's
 record of figures; the whole sign-off of its third attempt passed DRC and
-LVS, and run r31 ran them on this layout.
+LVS, and run r31 ran them on this layout. [19] the derivative's rebuild
+checked against its cell digest and the new per-layer digest; its figures
+are release 1.4's. [20] nine sets of clock pin moves on the routed
+derivative, each judged by the own skew and spare-gate checks; the row
+gives set 2, whose whole sign-off passed but for its record of figures.
+"E" marks the metal-only fix of the four-lane derivative.
 
 2. Other checks
 ===============
@@ -127,3 +136,17 @@ LVS, and run r31 ran them on this layout.
   group moved onto a spare gate, the read-net check on a routed layout with
   a stub of 1500 um on one read net, and the read-region script on a
   floorplan with one macro's read pins left open (same record).
+- The per-layer digest failed on a copy of the derivative's layout with
+  one Metal3 wire moved by a track, naming Metal3 alone, and on a moved
+  via, a changed cell layout, broken digests and broken GDS files
+  (``r32_derivative_fix_start.rst``).
+- The move script refused a spare buffer's pin, a move across an inverter,
+  a register moved from behind its clock gate, and a move that gave a net
+  8 sinks; the floorplan target check failed on a layout with a spare
+  buffer in the clock tree and on one with a functional register below a
+  spare gate's clock buffer (``r34_derivative_fix_attempts.rst``).
+- The scripts that route the touched nets failed on a missing net, a net
+  still wired, a held net that lost its wiring or a pin, an antenna
+  violation with the bridges turned off, and an injected short, and the
+  splice on an unrouted net, a lost connection or rule and a cut DEF; the
+  tests ran in a scratch folder outside the repository.
