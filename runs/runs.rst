@@ -59,6 +59,9 @@ r32  735872a D     4      layers [19]  +0.393    0         +0.058     1 [6]     
 r33  f2137fa D     4      analysis     -         -         -          -         -    1,240,186    79,625 [5]  r33_derivative_fix_diagnosis.rst
 r34  2bf9796 E     4      routed [20]  +0.393    0         +0.058     1 [6]     0    1,240,186    79,625 [5]  r34_derivative_fix_attempts.rst
 r35  2bf9796 E     4      signed off   +0.393    0         +0.058     1 [6]     0    1,240,186    79,625 [5]  r35_derivative_fix_final.rst
+r36  2a224d6       3      signed off   +0.286    0         +0.045     1 [6]     0    886,777      56,354 [5]  r36_release_1_5_candidate.rst
+r36  2a224d6 B     3      signed off   +0.701    0         +0.026     0 [8]     0    951,889      60,325 [5]  r36_release_1_5_candidate.rst
+r36  2a224d6 G     3      signed off   +0.156    0         +0.037     9 [6]     0    960,344      61,762 [5]  r36_release_1_5_candidate.rst
 ===  ============  =====  ===========  ========  ========  =========  ========  ===  ===========  ==========  ==============================
 
 [1] overflowed gcell edges of a trial global route outside the flow, 109 of
