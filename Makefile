@@ -367,18 +367,44 @@ signoff-ci:
 signoff-lock:
 	signoff run $(SIGNOFF_CONFIG) --only lock -j $(THREADS) --out $(BUILD)/signoff/lock
 
-# Revision B's flow reads revision A's final layout, and the speed grade's
-# and the derivative's read revision B's, so CI takes both to their final
-# DEF and checks their spares and base layers on the way. Every level is
-# placed and held to its constraints by the early sign-off. The metal fix
-# has no layout of its own before the derivative's final one, so CI checks
-# its lock alone.
-ci: model-test signoff-ci place check-floorplan equivalence early finish check-spares check-base-layers \
-    revb-model-test revb-signoff-ci revb-place revb-check-floorplan revb-equivalence revb-early \
-    revb-finish revb-check-base-layers \
-    revb150-model-test revb150-signoff-ci revb150-place revb150-check-floorplan revb150-early \
-    revb4l-model-test revb4l-signoff-ci revb4l-check-lane-gate revb4l-place revb4l-check-floorplan revb4l-equivalence revb4l-early \
-    revb4l-eco1-signoff-lock
+# CI runs in branches side by side, each a serial make with its own log in
+# build/ci. The tests of models and benches need no layout. Revision B's
+# flow reads revision A's final layout, so one branch takes both to their
+# final DEF and checks their spares and base layers on the way. The grade's
+# and the derivative's flows both read revision B's final layout and then
+# run beside each other. Every level is placed and held to its constraints
+# by the early sign-off. The metal fix has no layout of its own before the
+# derivative's final one, so CI checks its lock alone.
+CI_DIR        := $(BUILD)/ci
+CI_BENCH      := model-test signoff-ci revb-model-test revb-signoff-ci revb150-model-test revb150-signoff-ci \
+                 revb4l-model-test revb4l-signoff-ci revb4l-check-lane-gate revb4l-eco1-signoff-lock
+CI_LAYOUT     := place check-floorplan equivalence early finish check-spares check-base-layers \
+                 revb-place revb-check-floorplan revb-equivalence revb-early revb-finish revb-check-base-layers
+CI_GRADE      := revb150-place revb150-check-floorplan revb150-early
+CI_DERIVATIVE := revb4l-place revb4l-check-floorplan revb4l-equivalence revb4l-early
+
+# The patched sources are written once, before the branches share them
+ci: revb-sources revb150-sources revb4l-sources
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@status=0; \
+	$(MAKE) -j1 $(CI_BENCH) > $(CI_DIR)/bench.log 2>&1 & bench=$$!; \
+	$(MAKE) -j1 $(CI_LAYOUT) > $(CI_DIR)/layout.log 2>&1 || status=1; \
+	if [ $$status -eq 0 ]; then \
+	  $(MAKE) -j1 $(CI_GRADE) > $(CI_DIR)/grade.log 2>&1 & grade=$$!; \
+	  $(MAKE) -j1 $(CI_DERIVATIVE) > $(CI_DIR)/derivative.log 2>&1 || status=1; \
+	  wait $$grade || status=1; \
+	else \
+	  echo "revision B's final layout failed, so the grade and the derivative were not placed" > $(CI_DIR)/grade.log; \
+	  cp $(CI_DIR)/grade.log $(CI_DIR)/derivative.log; \
+	fi; \
+	wait $$bench || status=1; \
+	for branch in bench layout grade derivative; do \
+	  echo "==== CI branch $$branch"; \
+	  cat $(CI_DIR)/$$branch.log; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "CI PASS"; else echo "CI FAIL"; fi; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(EQUIV_DIR) $(EARLY_DIR) $(REVB) $(REVB150) $(REVB4L) $(REVB4L_ECO1)
