@@ -388,8 +388,8 @@ M3    A spare buffer as a clock driver is no    medium          No spare cell jo
       breaks the spare rules, and takes the                     than a spare gate's clock, and the        buffer in the tree and on one with a register
       only cell a hold or long-net fix has.                     floorplan check holds every spare's       below a spare gate's clock buffer (run r34)
                                                                 inputs on ties.
-M4    The start must equal release 1.4, so      medium          The start keeps its build, sign-off,      ``make signoff`` from a clean checkout with five
-      its skew and spare-gate checks fail in                    base-layer check and layer comparison;    levels (run r36)
+M4    The start must equal release 1.4, so      medium          The start keeps its build, sign-off,      ``make signoff`` from a clean checkout passed at
+      its skew and spare-gate checks fail in                    base-layer check and layer comparison;    all five levels (run r37)
       every run and no make signoff can                         its skew and spare-gate checks and
       pass at every level.                                      their pending rows move to the fix.
 ====  ========================================  ==============  ========================================  ==================================================

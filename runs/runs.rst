@@ -62,6 +62,11 @@ r35  2bf9796 E     4      signed off   +0.393    0         +0.058     1 [6]     
 r36  2a224d6       3      signed off   +0.286    0         +0.045     1 [6]     0    886,777      56,354 [5]  r36_release_1_5_candidate.rst
 r36  2a224d6 B     3      signed off   +0.701    0         +0.026     0 [8]     0    951,889      60,325 [5]  r36_release_1_5_candidate.rst
 r36  2a224d6 G     3      signed off   +0.156    0         +0.037     9 [6]     0    960,344      61,762 [5]  r36_release_1_5_candidate.rst
+r37  7aac768       3      signed off   +0.286    0         +0.045     1 [6]     0    886,777      56,354 [5]  r37_release_1_5.rst
+r37  7aac768 B     3      signed off   +0.701    0         +0.026     0 [8]     0    951,889      60,325 [5]  r37_release_1_5.rst
+r37  7aac768 G     3      signed off   +0.156    0         +0.037     9 [6]     0    960,344      61,762 [5]  r37_release_1_5.rst
+r37  7aac768 D     4      signed off   +0.393    0         +0.058     1 [6]     0    1,240,186    79,625 [5]  r37_release_1_5.rst
+r37  7aac768 E     4      signed off   +0.393    0         +0.058     1 [6]     0    1,240,186    79,625 [5]  r37_release_1_5.rst
 ===  ============  =====  ===========  ========  ========  =========  ========  ===  ===========  ==========  ==============================
 
 [1] overflowed gcell edges of a trial global route outside the flow, 109 of
@@ -153,3 +158,6 @@ gives set 2, whose whole sign-off passed but for its record of figures.
   violation with the bridges turned off, and an injected short, and the
   splice on an unrouted net, a lost connection or rule and a cut DEF; the
   tests ran in a scratch folder outside the repository.
+- The ``ci`` rule, which runs CI's branches side by side, failed with a
+  missing target in its tests branch, in its layout branch and in the
+  grade's branch in turn (``r37_release_1_5.rst``).
