@@ -101,7 +101,9 @@ the grade's and the derivative's placement. ``.ci/run`` from a fresh clone
 of f34fca7 with an empty HOME passed in 10 min 11 s with this run beside
 it. The tests branch set the time (10.2 min), the layout branch of
 revisions A and B ended after 5.0 min, and the grade and the derivative
-after 5.9 and 6.4 min.
+after 5.9 and 6.4 min. Alone, from a fresh clone of commit 98f82d4, which
+adds this record, it passed in 10 min 15 s with the same branch times
+within 0.3 min.
 
 The new rule was seen to fail when any one branch fails. With a missing
 target in the tests branch, in the layout branch and in the grade's
@@ -115,7 +117,6 @@ Makefile's line numbers in make's messages.
 4. What was not run
 ===================
 
-- CI was timed beside this run, not alone.
 - The fix's power stays 8 uW above release 1.4's 19.81 mW, listed in
   ``tb/pending`` as ``eco1_power``; the other pending rows are those of
   release 1.4.
