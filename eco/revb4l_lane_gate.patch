@@ -107,7 +107,7 @@ diff -ruN a/rtl/lane_ctrl.sv b/rtl/lane_ctrl.sv
 diff -ruN a/rtl/nlsolver.sv b/rtl/nlsolver.sv
 --- a/rtl/nlsolver.sv
 +++ b/rtl/nlsolver.sv
-@@ -332,8 +332,31 @@
+@@ -336,8 +336,31 @@
    // Lanes
    // ==========================================================================
    for (genvar l = 0; l < LANES; l++) begin : g_lane
@@ -140,8 +140,8 @@ diff -ruN a/rtl/nlsolver.sv b/rtl/nlsolver.sv
        .rst_n       (core_rst_n),
        .scan_en     (scan_en),
        .emask       (emask[ELEMENTS*l +: ELEMENTS]),
-@@ -345,6 +368,7 @@
-       .limiter     (ctrl_limiter),
+@@ -349,6 +372,7 @@
+       .limiter     (limiter),
        .step_start  (step_start),
        .step_end    (step_end),
 +      .busy        (lane_busy),
