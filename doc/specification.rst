@@ -50,8 +50,9 @@ The four-lane derivative of section 15 builds revision B at LANES = 4.
 2. Number formats
 =================
 
-All values are two's-complement fixed point. Qm.f below means f fraction bits
-in a word of the stated width.
+All values are two's-complement fixed point, except the tolerance and the
+pivot minimum, which are unsigned and compared as unsigned 24-bit numbers.
+Qm.f below means f fraction bits in a word of the stated width.
 
 The following table lists every stored or transported quantity.
 
@@ -60,9 +61,10 @@ Quantity                   Bits   Fraction  Range (pu)      Resolution (pu)
 =========================  =====  ========  ==============  ==================
 link values, currents      24     20        -8 to +8        9.5e-7
 breakpoint current I_k     24     20        -8 to +8        9.5e-7
-tolerance, current clamp   24     20        0 to +8         9.5e-7
+tolerance                  24     20        0 to +16        9.5e-7
+current clamp              24     20        0 to +8         9.5e-7
 Z entries, slopes R_k      24     16        -128 to +128    1.5e-5
-pivot minimum              24     16        0 to +128       1.5e-5
+pivot minimum              24     16        0 to +256       1.5e-5
 breakpoint voltage V_k     32     24        -128 to +128    6.0e-8
 residual, pivots d_k       24     16        -128 to +128    1.5e-5
 factors l_jk               24     20        -8 to +8        9.5e-7
@@ -100,12 +102,14 @@ The step runs as follows.
    beat 2 and stays low until the step has ended.
 4. Each lane iterates (section 4) until its group has converged, a pivot has
    failed or the iteration limit is reached.
-5. When every lane is done, link_tx sends the three output beats. Beat 0
-   carries ``lout_first`` and the not-converged flags ``lout_nconv``.
+5. When every lane is done and the last Thevenin word has been broadcast,
+   link_tx sends the three output beats. Beat 0 carries ``lout_first`` and
+   the not-converged flags ``lout_nconv``.
 6. The step ends at the edge that accepts output beat 2. At the next edge a
    pending bank swap takes effect, the held currents become the first guess of
    the next step, STATUS and the counters are updated, and STEPS counts the
-   step. ``lin_ready`` can rise at the edge after that.
+   step. ``lin_ready`` can rise at that edge too, so the next beat 0 can be
+   accepted at the edge after it.
 
 With both partners always ready, the cycles of a step with three iterations
 in every lane are about as in the following table. Cycle 0 is the edge that
@@ -115,14 +119,18 @@ accepts beat 0.
 Event                      Cycle      Note
 =========================  =========  =====================================
 beats 1 and 2 accepted     1, 2       lin_ready falls at the edge of beat 2
-Thevenin words broadcast   1 to 9     three words a lane, one a cycle
+Thevenin words read        1 to 9     three words a lane, one a cycle, back 3 later
 iteration 1 ends           about 69   search from cycle 0, section 10
 iteration 2 ends           about 132  a new iteration every 63 cycles
 iteration 3 ends           about 195
 last output beat accepted  201        measured, lout_ready high throughout
 =========================  =========  =====================================
 
-The step therefore takes 201 cycles against the 272 of a time step. If the
+The step therefore takes 201 cycles against the 272 of a time step. The
+output latency of a step in which no lane iterates, or which ends on a pivot
+failure, is free within the step bound of 272 cycles (270 in the grade). Such
+a step lasts at least until its Thevenin fetch has returned, in cycle 12 with
+three lanes and 15 with four. If the
 last iteration ran to the 80-cycle bound instead of its 63 scheduled cycles,
 the last output beat would be accepted at cycle 201 - 63 + 80 = 218, which
 leaves 54 cycles. The testbench measures the step and the iteration length
@@ -153,7 +161,9 @@ and FRAMERR counts it.
 -----------------
 
 Each lane holds the final currents of its group as the first guess of the
-next step. A masked element's held current is 0. After a pivot failure the
+next step. A masked element's held current is cleared at beat 0 of each step
+that runs with the element masked, so an element masked and unmasked again
+between two steps keeps its held current. After a pivot failure the
 group's injected currents are the last good ones, but its held currents for
 the next step are 0, so that a new step can leave a segment in which the
 pivot fails for every v_oc. In revision B that step also runs without the
@@ -303,7 +313,8 @@ clamp.
 ITERLIM (CTRL, 0 to 3) and TOL are taken at beat 0. Each lane then does the
 following.
 
-- U empty: the group is converged with no iteration, and its currents are 0.
+- U empty: the group is converged with no iteration, whatever ITERLIM holds,
+  and its currents are 0.
 - ITERLIM = 0: no iteration runs. The held currents are injected unchanged,
   kept as the next guess, and the group is flagged not converged.
 - Otherwise iterations run one after another. After each one the group is
@@ -386,8 +397,8 @@ solve therefore never sees a table or a setting change while it runs.
 
 Writing CTRL with SWAP set requests a swap of the Thevenin banks. It takes
 effect at once if no step is running, whatever ENABLE holds. During a step it
-is pending, shown in STATUS.SWAP_PENDING, and takes effect at the edge that
-accepts output beat 2. A second request while one is pending is absorbed into
+is pending, shown in STATUS.SWAP_PENDING, and takes effect at the edge after
+the one that accepts output beat 2. A second request while one is pending is absorbed into
 it. The Thevenin fetch of a step always reads the bank that was active when
 beat 0 was accepted.
 
@@ -1354,7 +1365,7 @@ link-out group 3,                 0                                 current of g
 ``lout_nconv[3]``                 0                                 not-converged flag of group 3
 EMASK                             bits [8:0]                        bits [11:0]
 SEGCNT3, lane 3 table windows,    read 0, writes ignored            lane 3's
-Thevenin group 3, lane 3 fields
+lane 3 fields
 of ITERS, STATUS NCONV and
 PIVFAIL bit 3
 ================================  ================================  ================================
