@@ -456,7 +456,9 @@ foreach key $centres {
 
 # Legalizing moves some groups, mostly in the port regions and at macro
 # edges. A tile more than 10 um beyond its radius from every legalized group
-# gets a group of its own, and the placement is legalized again.
+# gets a group of its own, and the placement is legalized again. A tile in a
+# narrow gap between macros can lose its new group to legalizing more than
+# once, so up to six rounds are allowed.
 proc group_centres {} {
   global block dbu
   set sums {}
@@ -490,11 +492,11 @@ for {set round 1} {1} {incr round} {
     cover $key $placement_slack
   }
   set extra [repair_cover]
-  puts "Spare round $round: [llength $extra] groups added"
+  puts "Spare round $round: [llength $extra] groups added $extra"
   if {[llength $extra] == 0} {
     break
   }
-  if {$round == 3} {
+  if {$round == 6} {
     error "[llength $extra] spare groups still needed after $round rounds"
   }
   foreach key $extra {
