@@ -831,6 +831,139 @@ def case_reset(lanes):
     return case
 
 
+# ----------------------------------------------------------------------------
+# Step boundaries
+# ----------------------------------------------------------------------------
+
+# A MARK ahead of a step asks the bench to raise the first access of that step
+# before its beat 0, at a clk_cfg edge whose lag it has measured, so that beat 0
+# is accepted LEAD edges before the last edge at which lin_ready is high. PAIR
+# plays the step and the next one as back-to-back frames.
+TIMED = 0x100
+PAIR = 0x200
+
+
+def ctrl_word(enable, iterlim, limiter=0):
+    return enable | (iterlim << 4) | (limiter << 8)
+
+
+def timed(case, lead, pair=False):
+    case.mark(TIMED | (PAIR if pair else 0) | lead)
+
+
+def case_fetch_overrun(lanes):
+    rng = random.Random(20268)
+    case = Case("fetch_overrun", "steps with ITERLIM 0 that end before their Thevenin "
+                "fetch would; at MARK the next access is raised before beat 0, a CTRL "
+                "write of ITERLIM 3 that lands four edges after beat 0 ahead of a "
+                "back-to-back frame of another topology, then an active-bank read "
+                "that is pending three cycles after beat 0", lanes)
+
+    network = [Network(rng).fit(rng, 0.3, 6.0) for _ in range(lanes)]
+    for lane in range(lanes):
+        case.load_thevenin(0, lane, network[lane].impedance())
+        case.load_thevenin(1, lane, network[lane].impedance((1, 3)))
+    case.ctrl(enable=0, iterlim=3, swap=1)
+    groups = [(0b111, [arrester(12), reactor(10, (18.0, 0.4), (0.06,)), arrester(16)])
+              for _ in range(lanes)]
+    load_groups(case, groups)
+    case.ctrl(enable=1, iterlim=3)
+
+    def drive(step):
+        return [[v + surge(1.2, step, 1) for v in phases(1.1, step, 0.6 * lane)]
+                for lane in range(lanes)]
+
+    case.step(0, drive(0))
+    case.step(0, drive(1))
+    case.status_reads()
+
+    # ITERLIM 0 step, and the next frame at once with ITERLIM 3
+    case.ctrl(enable=1, iterlim=0)
+    timed(case, 5, pair=True)
+    case.step(1, drive(2), during=[("write", CTRL, ctrl_word(1, 3))])
+    case.step(0, drive(3))
+    case.status_reads()
+    case.step(0, drive(4))
+
+    # active-bank read that meets the fetch of an ITERLIM 0 step
+    case.ctrl(enable=1, iterlim=0)
+    timed(case, 4)
+    case.step(1, drive(5), during=[("read", thevenin_register(0, 0, 1, 0, active=True))])
+    case.read(thevenin_register(0, 0, 1, 0, active=True))
+    case.ctrl(enable=1, iterlim=3)
+    case.step(0, drive(6))
+    case.status_reads()
+    return case
+
+
+def case_beat0_access(lanes):
+    rng = random.Random(20269)
+    case = Case("beat0_access", "one-segment curves in every lane; at each MARK the "
+                "first access of the next step becomes pending in the cycle in which "
+                "beat 0 is accepted: a lane 1 slope, EMASK, a CTRL write clearing "
+                "ENABLE one edge earlier, and CLAMP; each step solves on the old values "
+                "and the next on the new", lanes)
+
+    network = [Network(rng).fit(rng, 0.5, 4.0) for _ in range(lanes)]
+    for lane in range(lanes):
+        case.load_thevenin(2, lane, network[lane].impedance())
+    case.ctrl(enable=0, iterlim=3, swap=1)
+    lines = [linear_table([(-8.0, 0.8 + 0.1 * e, -6.4 - 0.8 * e)]) for e in range(3)]
+    groups = [(0b111, lines) for _ in range(lanes)]
+    load_groups(case, groups)
+    case.ctrl(enable=1, iterlim=3)
+
+    def drive(step):
+        return [[0.9 * v for v in phases(1.2, step, 0.5 * lane + 0.2)] for lane in range(lanes)]
+
+    case.step(2, drive(0))
+    case.step(2, drive(1))
+
+    slope = q16(1.35) & 0xFFFFFF
+    accesses = [
+        ("write", segment_register(1, 0, 0, 1), slope),
+        ("write", EMASK, 0xFFF & ~0o22),
+        ("write", CTRL, ctrl_word(0, 3)),
+        ("write", CLAMP, q20(0.25)),
+    ]
+    for number, access in enumerate(accesses):
+        timed(case, 0)
+        case.step(2, drive(2 + 2 * number), during=[access])
+        case.status_reads()
+        if access[1] == CTRL:
+            case.ctrl(enable=1, iterlim=3)
+        case.step(2, drive(3 + 2 * number))
+    case.read(segment_register(1, 0, 0, 1))
+    case.read(EMASK)
+    case.read(CLAMP)
+    case.status_reads()
+    return case
+
+
+def case_beat0_ctrl(lanes):
+    case = Case("beat0_ctrl", "element 1 alone in every lane, curve with a falling "
+                "middle segment; at MARK a CTRL write of ITERLIM 3 with LIMITER clear "
+                "lands at the edge that accepts beat 0, and the step keeps ITERLIM 2 "
+                "and LIMITER as held before", lanes)
+
+    rising = linear_table([(0.0, 1.0, 0.0), (0.5, -1.0, 0.5), (0.6, 1.0, 0.4)])
+    for lane in range(lanes):
+        case.load_thevenin(0, lane, [[1.0, 0.0, 0.0], [0.0, 1.0, 0.0], [0.0, 0.0, 1.0]])
+    case.ctrl(enable=0, iterlim=3, swap=1)
+    load_groups(case, [(0b001, [rising, None, None]) for _ in range(lanes)])
+    case.write(CTRL, ctrl_word(1, 2, limiter=1))
+    case.read(CTRL)
+
+    drive = [[2.0, 0.0, 0.0] for _ in range(lanes)]
+    timed(case, 1)
+    case.step(0, drive, during=[("write", CTRL, ctrl_word(1, 3))])
+    case.status_reads()
+    case.read(CTRL)
+    case.step(0, drive)
+    case.status_reads()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "powerup": case_powerup,
@@ -839,6 +972,9 @@ CASES = {
     "swap": case_swap,
     "tablewrite": case_tablewrite,
     "reset": case_reset,
+    "fetch_overrun": case_fetch_overrun,
+    "beat0_access": case_beat0_access,
+    "beat0_ctrl": case_beat0_ctrl,
 }
 
 
