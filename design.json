@@ -70,7 +70,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=framing",
-      "+test=registers"
+      "+test=registers",
+      "+test=boundary"
     ],
     "timescale": "1ns/1ps"
   },

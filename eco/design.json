@@ -72,7 +72,7 @@
       "+test=cfg_reset",
       "+test=framing",
       "+test=registers",
-      "+test=limiter"
+      "+test=limiter,boundary"
     ],
     "timescale": "1ns/1ps"
   },

@@ -72,7 +72,7 @@
       "+test=cfg_reset +period_ns=6.666",
       "+test=framing +period_ns=6.666",
       "+test=registers +period_ns=6.666",
-      "+test=limiter +period_ns=6.666"
+      "+test=limiter,boundary +period_ns=6.666"
     ],
     "timescale": "1ns/1ps"
   },

@@ -72,7 +72,7 @@
       "+test=cfg_reset +cases=build/revb4l/src/tests/cases",
       "+test=framing +cases=build/revb4l/src/tests/cases",
       "+test=registers +cases=build/revb4l/src/tests/cases",
-      "+test=limiter +cases=build/revb4l/src/tests/cases"
+      "+test=limiter,boundary +cases=build/revb4l/src/tests/cases"
     ],
     "timescale": "1ns/1ps"
   },
