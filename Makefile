@@ -78,21 +78,19 @@ EQUIV_DIR     := $(BUILD)/equivalence
 EARLY_DIR     := $(BUILD)/signoff/$(TOP).early
 BENCH_DIR     := $(BUILD)/tb
 
-# Revision A computes its outline and pins; revision B takes them from
-# revision A's final layout
+# Revision A places its released outline and pins; revision B takes them
+# from revision A's final layout
 FLOORPLAN_TCL ?= flow/floorplan.tcl
+PIN_SCRIPT    ?= flow/released_pins.tcl
 FROZEN_DEF    ?=
 FLOORPLAN_SOURCES ?=
-FLOW_SCRIPTS  := flow/setup.tcl $(FLOORPLAN_TCL) flow/macros.tcl flow/pins.tcl flow/regions.tcl flow/pdn.tcl flow/scan.tcl
+FLOW_SCRIPTS  := flow/setup.tcl $(FLOORPLAN_TCL) flow/macros.tcl $(PIN_SCRIPT) flow/regions.tcl flow/pdn.tcl flow/scan.tcl
 # Edits of one level to the placed spares and to the built clock tree
 SPARES_HOOK   ?=
 SPARES_SOURCES ?=
 CTS_HOOK      ?=
 CTS_SETTINGS  ?=
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
-# A metal-only fix: the start's flow folder and the clock pin moves
-ECO_START     ?=
-ECO_MOVES     ?=
 
 # =============================================================================
 # Content stamps
@@ -143,14 +141,11 @@ $(STAMP_DIR)/gds: flow/stream.py FORCE
 $(STAMP_DIR)/views: flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
 	$(stamp)
 
-$(STAMP_DIR)/eco: flow/eco_moves.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl tools/layout_hooks.tcl $(ECO_MOVES) FORCE
-	$(stamp)
-
 export TOP THREADS RTL_FILES TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RC_TCL RCX_RULES DONT_USE SYNTH_DONT_USE
 export SDC_FUNC SDC_SHIFT SDC_DIR SYNTH_DIR SYNTH_NETLIST FLOW_DIR FLOORPLAN_TCL FROZEN_DEF SPARES_HOOK CTS_HOOK CTS_SETTINGS
 
 .PHONY: all synth floorplan place stitch spares cts route finish gds equivalence early clean cases model-test \
-        check-floorplan check-spares signoff-ci signoff-lock ci picture picture-eco picture-final picture-congestion picture-units signoff signoff-one views \
+        check-floorplan check-spares signoff-ci signoff-lock ci picture picture-final picture-congestion picture-units signoff signoff-one views \
         revb-sources revb-model-test revb150-sources revb150-model-test revb4l-sources revb4l-model-test \
         revb4l-base revb4l-feed-points path-groups route-trial capture-distance power-breakdown read-nets \
         clock-trace move-estimate
@@ -236,11 +231,6 @@ picture-final: $(FINAL_DEF)
 	PICTURE_WIDTH=1600 PICTURE_LEVEL="$(PICTURE_LEVEL)" \
 	$(PYTHON_EXE) flow/final_picture.py $(FINAL_DEF) $(FLOW_DIR)/reports/final_setup_func_slow.rpt $(FLOW_DIR)/final.png
 
-# Moved clock pins and the touched nets before and after a metal fix
-picture-eco: $(FINAL_DEF)
-	PICTURE_WIDTH=1400 $(PYTHON_EXE) flow/eco_picture.py $(ECO_START)/final.def $(FINAL_DEF) \
-	  $(FLOW_DIR)/eco/touched.txt $(FLOW_DIR)/reports/eco_moves.rpt $(FLOW_DIR)/eco_pins.png
-
 # Cells of each unit in a colour of their own, on the legal placement after
 # the clock tree
 picture-units: $(CTS_ODB)
@@ -293,6 +283,7 @@ clock-trace: $(FINAL_DEF)
 
 # Effect of the clock pin moves in ECO_MOVES on the final layout, from the
 # traced parasitics and the change that placement estimates give
+ECO_MOVES ?=
 move-estimate: $(TRACE_DIR)/trace_slow.spef
 	for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
@@ -329,7 +320,6 @@ signoff:
 	$(MAKE) revb-signoff-one || status=1; \
 	$(MAKE) revb150-signoff-one || status=1; \
 	$(MAKE) revb4l-signoff-one || status=1; \
-	$(MAKE) revb4l-eco1-signoff-one || status=1; \
 	exit $$status
 
 # One revision: whole sign-off of its configuration, own checks and views.
@@ -373,11 +363,10 @@ signoff-lock:
 # final DEF and checks their spares and base layers on the way. The grade's
 # and the derivative's flows both read revision B's final layout and then
 # run beside each other. Every level is placed and held to its constraints
-# by the early sign-off. The metal fix has no layout of its own before the
-# derivative's final one, so CI checks its lock alone.
+# by the early sign-off.
 CI_DIR        := $(BUILD)/ci
 CI_BENCH      := model-test signoff-ci revb-model-test revb-signoff-ci revb150-model-test revb150-signoff-ci \
-                 revb4l-model-test revb4l-signoff-ci revb4l-check-lane-gate revb4l-eco1-signoff-lock
+                 revb4l-model-test revb4l-signoff-ci revb4l-check-lane-gate
 CI_LAYOUT     := place check-floorplan equivalence early finish check-spares check-base-layers \
                  revb-place revb-check-floorplan revb-equivalence revb-early revb-finish revb-check-base-layers
 CI_GRADE      := revb150-place revb150-check-floorplan revb150-early
@@ -407,7 +396,7 @@ ci: revb-sources revb150-sources revb4l-sources
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(EQUIV_DIR) $(EARLY_DIR) $(REVB) $(REVB150) $(REVB4L) $(REVB4L_ECO1)
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(EQUIV_DIR) $(EARLY_DIR) $(REVB) $(REVB150) $(REVB4L)
 
 # =============================================================================
 # Revision B
@@ -538,66 +527,14 @@ $(addprefix revb4l-,$(REVB_LAYOUT)): $(REVB_FINAL_DEF)
 revb4l-%: $(REVB4L_SRC)/patched
 	$(MAKE) $* BUILD=$(REVB4L) RTL_DIR=$(REVB4L_SRC)/rtl TB_DIR=$(REVB4L_SRC)/tb \
 	  FLOORPLAN_TCL=eco/revb4l_floorplan.tcl FLOORPLAN_SOURCES=eco/revb4l_read_regions.tcl \
+	  PIN_SCRIPT=eco/revb4l_released_pins.tcl \
 	  SPARES_HOOK=eco/revb4l_spares.tcl SPARES_SOURCES=eco/revb150_spares.tcl \
 	  CTS_HOOK=eco/revb4l_port_clock.tcl CTS_SETTINGS=eco/revb4l_tree.tcl \
 	  PICTURE_LEVEL="four-lane derivative" \
 	  FROZEN_DEF=$(REVB_FINAL_DEF) SIGNOFF_CONFIG=signoff/$(TOP)_revb_4l.toml \
 	  BASE_LAYERS_DIGEST=checks/base_layers/$(TOP)-revb-4l.txt \
-	  LAYER_DIGEST=checks/layers/$(TOP)-revb-4l.txt LAYER_DIGEST_LABEL="$(REVB4L_LAYER_LABEL)" \
 	  CHECK_UTIL_MAX=$(REVB_UTIL_MAX) BENCH_ARGS=+cases=$(REVB4L_SRC)/tests/cases \
-	  OWN_CHECKS="check-floorplan check-spares check-scan check-xprop check-base-layers" \
-	  LEVEL_CHECKS="check-lane-gate check-layers"
-
-# =============================================================================
-# Metal-only fix of the four-lane derivative
-# =============================================================================
-
-# The fix starts from the derivative's final layout as make rebuilds it,
-# which must equal release 1.4 in its cells and in every layer. It moves
-# clock pins between nets of the clk_core tree and routes the touched nets
-# alone. Any target runs on it as revb4l-eco1-TARGET, in build/revb4l_eco1,
-# with the derivative's sources. The start keeps its sign-off; the port
-# skew and spare-gate checks are the fix's.
-REVB4L_ECO1        := $(BUILD)/revb4l_eco1
-REVB4L_FINAL_DEF   := $(REVB4L)/flow/final.def
-REVB4L_FINAL_GDS   := $(REVB4L)/flow/$(TOP).gds
-REVB4L_LAYER_LABEL := four-lane derivative, release 1.4 (commit 38208a0, run r31)
-
-# Layers that a metal-only fix may change: routing and cut layers of the
-# signal wiring, with their pin and text shapes
-ECO_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
-
-$(REVB4L_FINAL_DEF) $(REVB4L_FINAL_GDS) &: $(REVB_FINAL_DEF) $(REVB4L_SRC)/patched
-	$(MAKE) revb4l-gds
-
-ECO1_LAYOUT := finish gds signoff-one views picture-final check-base-layers check-layers check-floorplan check-spares \
-               check-scan check-skew check-spare-gates equivalence
-$(addprefix revb4l-eco1-,$(ECO1_LAYOUT)): $(REVB4L_FINAL_GDS)
-
-# The fix's netlist is proved equal to the start's placed netlist, which the
-# start's own equivalence run ties to the RTL
-$(REVB4L)/equivalence/equivalent: $(REVB4L_FINAL_DEF)
-	$(MAKE) revb4l-equivalence
-
-revb4l-eco1-equivalence revb4l-eco1-signoff-one: $(REVB4L)/equivalence/equivalent
-
-revb4l-eco1-%: $(REVB4L_SRC)/patched
-	$(MAKE) $* BUILD=$(REVB4L_ECO1) RTL_DIR=$(REVB4L_SRC)/rtl TB_DIR=$(REVB4L_SRC)/tb \
-	  ECO_START=$(REVB4L)/flow ECO_MOVES=eco/revb4l_eco1_moves.tcl \
-	  PICTURE_LEVEL="four-lane derivative, metal fix" \
-	  SIGNOFF_CONFIG=signoff/$(TOP)_revb_4l_eco1.toml \
-	  BASE_LAYERS_DIGEST=checks/base_layers/$(TOP)-revb-4l.txt \
-	  LAYER_DIGEST=checks/layers/$(TOP)-revb-4l.txt LAYER_ALLOWED="$(ECO_LAYERS)" \
-	  CHECK_UTIL_MAX=$(REVB_UTIL_MAX) CHECK_PLACED_DEF=$(REVB4L)/flow/spared.def \
-	  CHECK_FLOORPLAN_DEF=$(REVB4L_ECO1)/flow/final.def CHECK_SPARES_DEF=$(REVB4L_ECO1)/flow/final.def \
-	  SCAN_LAYOUTS=$(REVB4L_ECO1)/flow/final.def SCAN_CHAINS=$(REVB4L)/flow/reports/chains.rpt \
-	  SKEW_LAYOUTS=$(REVB4L_ECO1)/flow/final.def SPARE_LAYOUTS=$(REVB4L_ECO1)/flow/final.def \
-	  EQUIV_NETLIST=$(REVB4L_ECO1)/flow/final.v EQUIV_STAGES= EQUIV_REMOVE_PORTS=scan_out \
-	  EQUIV_REFERENCE=$(REVB4L)/flow/placed.v EQUIV_BOXES=$(REVB4L)/equivalence/in/ref.v.boxes \
-	  EQUIV_INPUTS="$(REVB4L_ECO1)/flow/final.v $(REVB4L)/equivalence/equivalent" \
-	  BENCH_ARGS=+cases=$(REVB4L_SRC)/tests/cases \
-	  OWN_CHECKS="check-floorplan check-spares check-scan check-skew check-spare-gates check-lane-gate \
-	              check-base-layers check-layers equivalence"
+	  LEVEL_CHECKS="check-spare-gates check-lane-gate"
 
 include tools/flow.mk
 include tools/sim.mk

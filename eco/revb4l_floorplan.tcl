@@ -70,127 +70,8 @@ puts "Rows inside end bands: $removed removed"
 # Pins
 # =============================================================================
 
-# Sides, bands and groups as in revision A
-source flow/pins.tcl
-
-# =============================================================================
-# Revision B's pin order
-# =============================================================================
-
-# The placer orders the pins by this netlist's wires. On the west and east
-# edges, whose pins are all on Metal3, the places are kept and handed out
-# again in revision B's order along the edge. Revision B's north pins pair
-# up on Metal2 and Metal4 at one x, so their order holds only with the same
-# pairs: the north edge takes revision B's pins as they are, shifted along
-# the edge so that the clocks stand in the middle of this channel.
-proc edge_of {x y width height} {
-  set distances [list west $x east [expr {$width - $x}] south $y north [expr {$height - $y}]]
-  set nearest [lindex [lsort -real -stride 2 -index 1 $distances] 0]
-  if {[dict get $distances $nearest] > 2000} {
-    error "pin at ($x, $y) lies on no edge"
-  }
-  return $nearest
-}
-
-# Pins of revision B's final layout by edge, from its DEF
-set frozen [open $::env(FROZEN_DEF) r]
-set frozen_text [read $frozen]
-close $frozen
-regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $frozen_text -> frozen_width frozen_height
-regexp {\nPINS \d+ ;(.*?)\nEND PINS} $frozen_text -> frozen_pins
-set frozen_order [dict create]
-foreach {match name body} [regexp -all -inline {\n\s*- (\S+) \+ NET \S+([^;]*;)} $frozen_pins] {
-  if {[string match "*SPECIAL*" $body]} {
-    continue
-  }
-  if {![regexp {\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)} $body -> x y]} {
-    error "revision B's pin $name is not placed"
-  }
-  if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $body -> layer dx0 dy0 dx1 dy1]} {
-    error "revision B's pin $name has no shape"
-  }
-  set edge [edge_of $x $y $frozen_width $frozen_height]
-  set along [expr {$edge in {west east} ? $y : $x}]
-  dict lappend frozen_order $edge [list $name $along]
-  dict set frozen_shape $name [list $x $layer $dx0 $dy0 $dx1 $dy1]
-}
-
-# This layout's places by edge, each with its layer and box
-set width_dbu  [expr {round($die_width * $dbu)}]
-set height_dbu [expr {round($die_height * $dbu)}]
-set places [dict create]
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set bpin [lindex [$bterm getBPins] 0]
-  set box  [lindex [$bpin getBoxes] 0]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set edge  [edge_of $x $y $width_dbu $height_dbu]
-  set along [expr {$edge in {west east} ? $y : $x}]
-  dict lappend places $edge [list $along [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-
-# Each name of the west and east edges takes that edge's place of the same
-# rank
-set assigned [dict create]
-foreach edge {west east} {
-  set names [lmap entry [lsort -integer -index 1 [dict get $frozen_order $edge]] {lindex $entry 0}]
-  if {![dict exists $places $edge]} {
-    error "no pin placed on the $edge edge, where revision B has [llength $names]"
-  }
-  set slots [lsort -integer -index 0 [dict get $places $edge]]
-  if {[llength $slots] != [llength $names]} {
-    error "[llength $slots] pins on the $edge edge, where revision B has [llength $names]"
-  }
-  foreach name $names slot $slots {
-    dict set assigned $name [lrange $slot 1 end]
-  }
-}
-# North pins shifted by a whole number of Metal2 tracks
-set shift [expr {round((($channel_x0 + $channel_x1) / 2 * $dbu - [lindex [dict get $frozen_shape clk_core] 0]) / 480.0) * 480}]
-set north [dict get $frozen_order north]
-if {[llength $north] != [llength [dict get $places north]]} {
-  error "[llength [dict get $places north]] pins on the north edge, where revision B has [llength $north]"
-}
-foreach entry $north {
-  set name [lindex $entry 0]
-  lassign [dict get $frozen_shape $name] x layer dx0 dy0 dx1 dy1
-  set x [expr {$x + $shift}]
-  if {$x < ($channel_x0 + 5) * $dbu || $x > ($channel_x1 - 5) * $dbu} {
-    error "north pin $name shifted to [expr {$x / double($dbu)}] um, outside the channel"
-  }
-  set y [expr {$height_dbu - $dy1}]
-  dict set assigned $name [list $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
-}
-if {[dict exists $frozen_order south] || [dict exists $places south]} {
-  error "pins on the south edge"
-}
-
-set ports 0
-foreach edge [dict keys $places] {
-  incr ports [llength [dict get $places $edge]]
-}
-if {[dict size $assigned] != $ports} {
-  error "revision B has [dict size $assigned] signal pins, this netlist $ports ports"
-}
-
-set tech [$db getTech]
-foreach name [dict keys $assigned] {
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL"} {
-    error "revision B's pin $name is no port here"
-  }
-  lassign [dict get $assigned $name] layer x0 y0 x1 y1
-  foreach bpin [$bterm getBPins] {
-    odb::dbBPin_destroy $bpin
-  }
-  set bpin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
-  $bpin setPlacementStatus PLACED
-}
-puts "Pin order: [dict size $assigned] pins in revision B's order, north pins shifted by [expr {$shift / double($dbu)}] um"
+# The released pins, in revision B's order along each of its edges
+source eco/revb4l_released_pins.tcl
 
 # =============================================================================
 # Scan flops and grid

@@ -28,13 +28,13 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-set utilization  0.51
-set aspect       2.0
+# The outline is the released one, sized from the base netlist at 51%
+# utilization and an aspect of 2.0. The chip keeps it and every pin, so a
+# later netlist of revision A fills the same core.
 set site_width   0.48
 set row_height   3.78
-set core_area    [expr {$macro_area + $cell_area / $utilization}]
-set core_width   [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height  [expr {round($core_area / $core_width / $row_height) * $row_height}]
+set core_width   [expr {4231 * $site_width}]
+set core_height  [expr {269 * $row_height}]
 set margin_x     [expr {21 * $site_width}]
 set margin_y     [expr {3 * $row_height}]
 set die_width    [expr {$core_width + 2 * $margin_x}]
@@ -62,7 +62,7 @@ source flow/macros.tcl
 # Pins
 # =============================================================================
 
-source flow/pins.tcl
+source flow/released_pins.tcl
 
 # =============================================================================
 # Scan flops and grid
