@@ -7,7 +7,7 @@
 # link registers up to 0.4 ns after that mean. Each late port register has the
 # clock gate above it, or else its leaf buffer, moved one level up the tree,
 # where the driver there has a free output; a move that makes any port
-# register early is taken back.
+# register too early is taken back.
 
 set port_groups {
   clk_core in  {lin_valid lin_first lin_topo[*] lin_data[*] lout_ready pt_in[*]}
@@ -15,8 +15,15 @@ set port_groups {
   clk_cfg  in  {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}
   clk_cfg  out {cfg_ack cfg_rdata[*]}
 }
+# The placement estimate reads a link-in gate's branch short, by up to
+# 0.14 ns against the routed tree, so a port register estimated more than
+# 0.05 ns late is moved, and a move is kept unless it leaves a port register
+# more than 0.12 ns early.
 if {![info exists port_window]} {
-  set port_window 0.12
+  set port_window 0.05
+}
+if {![info exists port_early]} {
+  set port_early 0.12
 }
 set tree_fanout 8
 
@@ -68,10 +75,13 @@ proc net_sinks {net} {
 }
 
 # Input pin to move for a late register: the clock pin of the nearest clock
-# gate above it, or else the input of its leaf buffer
+# gate above it, or else the input of its leaf buffer. The tree below a gate
+# can be built of inverter pairs, so the search for the gate passes
+# inverters too, while only a leaf buffer can be the fallback.
 proc movable_input {block pin_name} {
   set iterm [$block findITerm $pin_name]
   set leaf ""
+  set buffers_only 1
   while {1} {
     set driver [net_driver [$iterm getNet]]
     if {$driver eq ""} {
@@ -82,10 +92,11 @@ proc movable_input {block pin_name} {
     if {[string match "sg13g2_slgcp*" $master] || [string match "sg13g2_lgcp*" $master]} {
       return [$inst findITerm CLK]
     }
-    if {![string match "sg13g2_buf*" $master]} {
+    if {[string match "sg13g2_inv*" $master]} {
+      set buffers_only 0
+    } elseif {![string match "sg13g2_buf*" $master]} {
       return $leaf
-    }
-    if {$leaf eq ""} {
+    } elseif {$leaf eq "" && $buffers_only} {
       set leaf [$inst findITerm A]
     }
     set iterm [$inst findITerm A]
@@ -181,7 +192,7 @@ foreach clock {clk_core clk_cfg} {
       $input connect $parent
       estimate_parasitics -placement
       lassign [port_spread $ports [mean_arrival $registers]] early late
-      if {$early < min($early_before, -$port_window)} {
+      if {$early < min($early_before, -$port_early)} {
         set early $early_before
         $input disconnect
         $input connect $current
