@@ -1,19 +1,19 @@
 name,figure,value
 nlsolver,bench_iter_cycles,69
 nlsolver,bench_step_cycles,201
-nlsolver,cell_area_um2,886777
-nlsolver,core_area_um2,2.06504e+06
-nlsolver,die_area_um2,2.13206e+06
-nlsolver,excepted_endpoints,1845
+nlsolver,cell_area_um2,889537
+nlsolver,core_area_um2,2.0559e+06
+nlsolver,die_area_um2,2.12281e+06
+nlsolver,excepted_endpoints,1846
 nlsolver,exceptions,17
-nlsolver,hold_slack_ns,0.044811
+nlsolver,hold_slack_ns,0.048223
 nlsolver,max_delays_ns,77.35
 nlsolver,period_ns,7.35
-nlsolver,power_mw,23.0377
-nlsolver,setup_slack_ns,0.285822
-nlsolver,synth_cells,47674
-nlsolver,timed_endpoints,30840
-nlsolver,wire_length_um,3.91437e+06
+nlsolver,power_mw,23.2515
+nlsolver,setup_slack_ns,0.513263
+nlsolver,synth_cells,47564
+nlsolver,timed_endpoints,30846
+nlsolver,wire_length_um,3.85805e+06
 nlsolver-revb,bench_iter_cycles,69
 nlsolver-revb,bench_step_cycles,201
 nlsolver-revb,cell_area_um2,951889
@@ -59,18 +59,3 @@ nlsolver-revb-4l,setup_slack_ns,0.392878
 nlsolver-revb-4l,synth_cells,67157
 nlsolver-revb-4l,timed_endpoints,41996
 nlsolver-revb-4l,wire_length_um,4.98556e+06
-nlsolver-revb-4l-eco1,bench_iter_cycles,69
-nlsolver-revb-4l-eco1,bench_step_cycles,201
-nlsolver-revb-4l-eco1,cell_area_um2,1.24019e+06
-nlsolver-revb-4l-eco1,core_area_um2,2.64371e+06
-nlsolver-revb-4l-eco1,die_area_um2,2.71951e+06
-nlsolver-revb-4l-eco1,excepted_endpoints,2302
-nlsolver-revb-4l-eco1,exceptions,17
-nlsolver-revb-4l-eco1,hold_slack_ns,0.057872
-nlsolver-revb-4l-eco1,max_delays_ns,77.35
-nlsolver-revb-4l-eco1,period_ns,7.35
-nlsolver-revb-4l-eco1,power_mw,19.8203
-nlsolver-revb-4l-eco1,setup_slack_ns,0.392882
-nlsolver-revb-4l-eco1,synth_cells,67157
-nlsolver-revb-4l-eco1,timed_endpoints,41996
-nlsolver-revb-4l-eco1,wire_length_um,4.98563e+06
