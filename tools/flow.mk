@@ -2,7 +2,7 @@
 # flow.mk : tool commands of the build
 # =============================================================================
 
-# The router's own commands, for the scripts of a metal fix
+# The router's own commands, for the final checks of the layout
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 export LAYOUT_HOOKS
 
@@ -49,37 +49,10 @@ $(ROUTED_ODB): $(CTS_ODB) $(STAMP_DIR)/route
 	laypnr -exit flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || (tail -20 $(FLOW_DIR)/route.log; exit 1)
 	cat $(FLOW_DIR)/reports/route_summary.rpt
 
-ifeq ($(ECO_START),)
 # Fill, checks and the final database
 $(FINAL_ODB) $(FINAL_DEF) &: $(ROUTED_ODB) $(STAMP_DIR)/finish
 	laypnr -exit flow/finish.tcl > $(FLOW_DIR)/finish.log 2>&1 || (tail -20 $(FLOW_DIR)/finish.log; exit 1)
 	cat $(FLOW_DIR)/reports/final_summary.rpt
-else
-# Metal-only fix on the start's final database: clock pin moves, the touched
-# nets routed alone with every other net held, their wiring spliced into the
-# start's DEF, then the fix's database, netlist and reports
-ECO_DIR := $(FLOW_DIR)/eco
-$(FINAL_ODB) $(FINAL_DEF) $(FLOW_DIR)/final.v &: $(ECO_START)/final.odb $(ECO_START)/final.def $(STAMP_DIR)/eco
-	rm -rf $(ECO_DIR) $(FINAL_ODB) $(FINAL_DEF)
-	mkdir -p $(ECO_DIR) $(FLOW_DIR)/reports
-	start=$$(date +%s); \
-	ECO_START_DB=$(ECO_START)/final.odb ECO_MOVES=$(ECO_MOVES) ECO_PATCHED_DEF=$(ECO_DIR)/patched.def \
-	ECO_TOUCHED=$(ECO_DIR)/touched.txt ECO_REPORTS=$(FLOW_DIR)/reports \
-	  laypnr -exit flow/eco_moves.tcl > $(FLOW_DIR)/eco_moves.log 2>&1 || { tail -20 $(FLOW_DIR)/eco_moves.log; exit 1; }; \
-	ECO_PATCHED_DEF=$(ECO_DIR)/patched.def ECO_TOUCHED=$(ECO_DIR)/touched.txt ECO_ROUTED_DEF=$(ECO_DIR)/routed.def \
-	ECO_REPORTS=$(FLOW_DIR)/reports \
-	  laypnr -exit flow/eco_route.tcl > $(FLOW_DIR)/eco_route.log 2>&1 || { tail -20 $(FLOW_DIR)/eco_route.log; exit 1; }; \
-	python3 flow/eco_splice.py $(ECO_DIR)/patched.def $(ECO_DIR)/routed.def $(ECO_DIR)/touched.txt $(ECO_DIR)/final.def \
-	  > $(FLOW_DIR)/eco_splice.log 2>&1 || { tail -20 $(FLOW_DIR)/eco_splice.log; exit 1; }; \
-	ECO_FINAL_DEF=$(ECO_DIR)/final.def \
-	  laypnr -exit flow/eco_finish.tcl > $(FLOW_DIR)/eco_finish.log 2>&1 || { tail -20 $(FLOW_DIR)/eco_finish.log; exit 1; }; \
-	cp $(ECO_DIR)/final.def $(FINAL_DEF); \
-	cp $(ECO_START)/reports/spare_map.rpt $(ECO_START)/reports/chains.rpt $(FLOW_DIR)/reports/; \
-	echo "Fix stage: $$(( $$(date +%s) - start )) s" | tee $(FLOW_DIR)/reports/eco_time.rpt
-	grep -E "^ECO MOVES" $(FLOW_DIR)/eco_moves.log
-	tail -3 $(FLOW_DIR)/eco_splice.log
-	cat $(FLOW_DIR)/reports/final_summary.rpt
-endif
 
 # Equivalence of the placed netlist, scan flops swapped in, with the RTL
 # The checker refuses paths through links and inputs in its own folder, so it
