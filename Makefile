@@ -132,7 +132,7 @@ $(STAMP_DIR)/cts: flow/cts.tcl flow/port_clock.tcl $(SDC_SHIFT) $(CTS_HOOK) $(CT
 $(STAMP_DIR)/route: flow/route.tcl FORCE
 	$(stamp)
 
-$(STAMP_DIR)/finish: flow/finish.tcl FORCE
+$(STAMP_DIR)/finish: flow/finish.tcl tools/layout_hooks.tcl FORCE
 	$(stamp)
 
 $(STAMP_DIR)/gds: flow/stream.py FORCE

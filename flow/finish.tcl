@@ -24,9 +24,10 @@ check_placement
 # Checks
 # =============================================================================
 
-set antennas   [check_antennas -report_file $reports/final_antennas.rpt]
-set wire_faults [check_wiring]
-detailed_route -check_only -output_drc $reports/final_drc.rpt
+source $::env(LAYOUT_HOOKS)
+set antennas    [check_antennas -report_file $reports/final_antennas.rpt]
+set wire_faults [count_wiring_faults]
+count_route_violations $reports/final_drc.rpt
 check_power_grid -net VDD
 check_power_grid -net VSS
 
