@@ -85,11 +85,12 @@ PIN_SCRIPT    ?= flow/released_pins.tcl
 FROZEN_DEF    ?=
 FLOORPLAN_SOURCES ?=
 FLOW_SCRIPTS  := flow/setup.tcl $(FLOORPLAN_TCL) flow/macros.tcl $(PIN_SCRIPT) flow/regions.tcl flow/pdn.tcl flow/scan.tcl
-# Edits of one level to the placed spares and to the built clock tree
+# Edits of one level to the placed spares, the built clock tree and the route
 SPARES_HOOK   ?=
 SPARES_SOURCES ?=
 CTS_HOOK      ?=
 CTS_SETTINGS  ?=
+ROUTE_SETTINGS ?=
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
 # =============================================================================
@@ -129,7 +130,7 @@ $(STAMP_DIR)/spares: flow/spares.tcl $(SPARES_HOOK) $(SPARES_SOURCES) FORCE
 $(STAMP_DIR)/cts: flow/cts.tcl flow/port_clock.tcl $(SDC_SHIFT) $(CTS_HOOK) $(CTS_SETTINGS) FORCE
 	$(stamp)
 
-$(STAMP_DIR)/route: flow/route.tcl FORCE
+$(STAMP_DIR)/route: flow/route.tcl $(ROUTE_SETTINGS) FORCE
 	$(stamp)
 
 $(STAMP_DIR)/finish: flow/finish.tcl tools/layout_hooks.tcl FORCE
@@ -142,7 +143,7 @@ $(STAMP_DIR)/views: flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
 	$(stamp)
 
 export TOP THREADS RTL_FILES TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RC_TCL RCX_RULES DONT_USE SYNTH_DONT_USE
-export SDC_FUNC SDC_SHIFT SDC_DIR SYNTH_DIR SYNTH_NETLIST FLOW_DIR FLOORPLAN_TCL FROZEN_DEF SPARES_HOOK CTS_HOOK CTS_SETTINGS
+export SDC_FUNC SDC_SHIFT SDC_DIR SYNTH_DIR SYNTH_NETLIST FLOW_DIR FLOORPLAN_TCL FROZEN_DEF SPARES_HOOK CTS_HOOK CTS_SETTINGS ROUTE_SETTINGS
 
 .PHONY: all synth floorplan place stitch spares cts route finish gds equivalence early clean cases model-test \
         check-floorplan check-spares signoff-ci signoff-lock ci picture picture-final picture-congestion picture-units signoff signoff-one views \
@@ -438,6 +439,7 @@ $(addprefix revb-,$(REVB_LAYOUT)): $(FINAL_DEF)
 revb-%: $(REVB_SRC)/patched
 	$(MAKE) $* BUILD=$(REVB) RTL_DIR=$(REVB_SRC)/rtl TB_DIR=$(REVB_SRC)/tb \
 	  FLOORPLAN_TCL=eco/floorplan.tcl FROZEN_DEF=$(FINAL_DEF) SIGNOFF_CONFIG=signoff/$(TOP)_revb.toml \
+	  ROUTE_SETTINGS=eco/revb_route.tcl \
 	  BASE_LAYERS_DIGEST=checks/base_layers/$(TOP)-revb.txt \
 	  CHECK_UTIL_MAX=$(REVB_UTIL_MAX) PICTURE_LEVEL="revision B"
 

@@ -29,12 +29,19 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 # Timing on global routes
 # =============================================================================
 
-# Repairs are routed again incrementally
+# Repairs are routed again incrementally. A level's own settings may
+# change the hold and capacitance margins.
+set hold_margin 0.03
+set cap_margin  15
+if {[info exists ::env(ROUTE_SETTINGS)] && $::env(ROUTE_SETTINGS) ne ""} {
+  source $::env(ROUTE_SETTINGS)
+}
+
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 25 -cap_margin 15
+repair_design -slew_margin 25 -cap_margin $cap_margin
 repair_timing -setup -setup_margin 0.03
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 check_placement
