@@ -195,19 +195,21 @@ and ``make views`` copies it into the views as ``nlsolver_spares.rpt``.
 
 The released base layers of each level are kept as a digest of every
 cell's name, master, place and orientation, fill included, in
-``checks/base_layers/`` (written by ``checks/base_layers.py``). The
-four-lane derivative's release 1.4 layout is also kept layer by layer: the
-digest ``checks/layers/nlsolver-revb-4l.txt`` hashes every shape of every
-GDS layer, wires, vias and cell contents, and was written by
-``checks/layer_digest.py`` from the rebuild of commit 38208a0 in run r31.
-Synthesis and every layout stage run at a fixed count of 8 threads, so
-``make`` rebuilds a released layout exactly on this machine, and
-``make check-base-layers`` and ``make revb4l-check-layers`` compare a
-rebuild with the digests. They fail on any difference, and on a missing
-or unreadable input.
+``checks/base_layers/`` (written by ``checks/base_layers.py``). Synthesis
+and every layout stage run at a fixed count of 8 threads, so ``make``
+rebuilds a released layout exactly on this machine, and ``make
+check-base-layers`` compares a rebuild with the digest. It fails on any
+difference, and on a missing or unreadable input. A level can also be kept
+layer by layer with ``make layer-digest`` (``checks/layer_digest.py``),
+which hashes every shape of every GDS layer, and compared with ``make
+check-layers``.
 
 A metal-only fix of a released level is built as follows. The derivative's
-fix of release 1.5 (level ``nlsolver-revb-4l-eco1``) ran exactly so.
+fix of its release 1.4 layout (level ``nlsolver-revb-4l-eco1``, release
+1.5) ran exactly so. Its moves name nets of that layout's clock tree, so
+its scripts, moves, layer digest (``checks/layers/nlsolver-revb-4l.txt``)
+and sign-off configuration run at commit 7aac768, where its make targets
+stand, and not on the present layouts.
 
 1. Rebuild the level with ``make gds`` (``make revb4l-gds``) and check it
    against both digests. The fix may start only from a rebuild that
@@ -258,8 +260,7 @@ the checks of step 6. That check opens every spare gate by case analysis
 and reports each spare flop's clock arrival against its neighbours and its
 hold slack, so the fix can look up the group it uses before it is drawn.
 Release 1.5 moved the clock pins of the spare gates of groups 18, 46, 67,
-77 and 78 to other nets (section 15.12 of the specification); the spare
-map's places are unchanged.
+77 and 78 of release 1.4's layout to other nets.
 
 11. Speed grade at 150 MHz
 ==========================

@@ -668,7 +668,9 @@ equivalent and without fill, over the core area left free by the macros. The
 core is sized for 51% on this basis and an aspect of 2:1. At LANES = 3 the
 cells take 796,064 um2 and the eight macros 502,715 um2, so the core is
 502,715 + 796,064 / 0.51 = 2.06 mm2, 2031 x 1017 um. The die adds a margin of
-10 um east and west and 11 um north and south for the pins.
+10 um east and west and 11 um north and south for the pins. The chip keeps
+this outline, so the core is fixed at 4231 sites by 269 rows (2030.88 x
+1016.82 um), and a later netlist of revision A fills the same core.
 
 11.3 Macros and logic
 ---------------------
@@ -708,7 +710,9 @@ that the bus crosses the die clear of every macro, on Metal3 as well as
 Metal5. Across a macro it had Metal5 alone beside the grid's stripes, and
 global routing overflowed there. The links' pins stand below that band,
 grouped in order with valid and ready next to the data. The clocks enter in
-the middle of the north channel. Pins use Metal2 to Metal4.
+the middle of the north channel. Pins use Metal2 to Metal4. The chip keeps
+every pin where the first layout placed it, so the flow places the pins
+from a list of those positions (``flow/released_pins.tcl``).
 
 11.5 Power grid
 ---------------
@@ -1295,10 +1299,11 @@ revision B's flow.
   floorplan check's 115 um. The measure by kind added 6 groups, 92 in all.
 
 - The port step after the tree moves a port register's clock gate or leaf
-  up the tree when it is more than 0.05 ns late, not 0.12 ns. In the
-  grade's first whole sign-off the link-in registers behind one gate lay
-  0.28 ns after the clock's mean once routed, though the port step had
-  estimated them 0.11 ns late at the tree. They now lie within 0.24 ns.
+  up the tree when it is more than 0.05 ns late, as at every level. In the
+  grade's first whole sign-off, with the step's former trigger of 0.12 ns,
+  the link-in registers behind one gate lay 0.28 ns after the clock's mean
+  once routed, though the port step had estimated them 0.11 ns late at the
+  tree.
 
 Holding the capture flops in regions in front of their macros' pin edges
 was tried for all eight macros and for the two Thevenin banks alone. It
@@ -1503,7 +1508,9 @@ pass-through band between 769.7 and 1021.7 um, clear of every macro, and
 the east edge carries ``pt_out`` level with ``pt_in``. The north pins are
 revision B's, on Metal2 and Metal4 at revision B's pitch, shifted east by
 144.96 um so that the clocks stand in the middle of the north channel. The
-pin positions are listed in the integration notes, section 12.
+pin positions are listed in the integration notes, section 12. The chip
+keeps them, so the flow places the pins from a list of the released
+positions (``eco/revb4l_released_pins.tcl``).
 
 15.8 Clock tree, grid and spares
 --------------------------------
@@ -1517,24 +1524,16 @@ derivative's own.
   cells and no such bound the leaves that gather clock gates spanned up to
   1.1 mm and switched in every cycle (runs r27 and r28).
 - The port step after the tree moves a port register's clock gate or leaf
-  up the tree when it is more than 0.05 ns late, not 0.12 ns. The link-in
-  group holds 208 registers over a pin band 620 um long. The lane gates
-  make the tree about 0.3 ns deeper than in release 1.3, and the step
-  found no move in run r30, which left release 1.4's link-in registers up
-  to 0.277 ns after the mean arrival of ``clk_core`` at sign-off, over the
-  window of 0.25 ns. Registers without a clock arrival, the spare flops
-  behind their closed gates, stay out of the mean.
-- Release 1.5 is a metal-only fix of release 1.4's layout
-  (``eco/revb4l_eco1_moves.tcl``, integration notes section 10). Both
-  link-in beat gates take their clock one buffer stage up, from
-  ``clknet_leaf_6_clk_core`` to its parent ``clknet_6_0__f_clk_core``, which
-  brings their 101 registers about 0.17 ns earlier. Every port register then
-  lies within 0.154 ns of the clock's mean by the own check and within
-  0.165 ns at sign-off (run r35).
+  up the tree when it is more than 0.05 ns late, as at every level. The
+  link-in group holds 208 registers over a pin band 620 um long, and the
+  lane gates make the tree about 0.3 ns deeper than in release 1.3.
+  Registers without a clock arrival, the spare flops behind their closed
+  gates, stay out of the mean. The step made no move in run r38, and every
+  port register lies within 0.188 ns of the clock's mean by the own check.
 - The spare groups are measured by kind and held FIRM once placed, with
   the spread check at 115 um. Each group holds a spare clock gate and a
-  fourth tie cell (section 15.12). Run r30 has 115 groups, 1,840 cells and
-  31,507 um2, 2.74% of the placed cell area.
+  fourth tie cell (section 15.12). Run r38 has 114 groups, 1,824 cells and
+  31,233 um2, 2.70% of the placed cell area.
 
 The SRAMs' clock pins stay on the tree that the builder makes, as in
 revision B. Each macro's read-data flops are held in a region three rows
@@ -1708,44 +1707,27 @@ of the free-running tree within 100 um, one gate a net, and keeps the net
 that brings them nearest. Section 13.3 gives the rule of the own check and
 section 13.5 the fixes that the spares serve.
 
-The following table gives the spare gates of the released layout (run r30)
-beside the spare flops of release 1.3 (runs r25 and r26).
+The following table gives the spare gates of the present layout (run r38)
+and of their first layout (run r30) beside the spare flops of release 1.3
+(runs r25 and r26).
 
-==================================  ====================  ====================
-Figure                              r25                   r30
-==================================  ====================  ====================
-groups, spare flops                 117, 234              115, 230
-spare gates                         none                  115
-power of the spare groups           2.42 mW               1.13 mW
-of which the tree to them           0.94 mW               0.90 mW
-spare flops within 0.15 ns of       not measured          228 of 230 (+0.156
-their neighbours, slow corner                             ns at most)
-same, fast corner                   not measured          230 of 230
-hold slack fed from the nearest     not measured          +0.106 ns slow,
-register, worst                                           +0.014 ns fast
-==================================  ====================  ====================
+==================================  ============  ============  ============
+Figure                              r25           r30           r38
+==================================  ============  ============  ============
+groups, spare flops                 117, 234      115, 230      114, 228
+spare gates                         none          115           114
+power of the spare groups           2.42 mW       1.13 mW       not measured
+of which the tree to them           0.94 mW       0.90 mW       not measured
+spare flops within 0.15 ns of       not measured  228 of 230    225 of 228
+their neighbours, slow corner                     (+0.156 ns)   (+0.188 ns)
+same, fast corner                   not measured  230 of 230    228 of 228
+hold slack fed from the nearest     not measured  +0.106 ns,    +0.116 ns,
+register, worst, slow and fast                    +0.014 ns     +0.014 ns
+==================================  ============  ============  ============
 
-In release 1.4 the two flops of group 04 lay 6 ps beyond the target at
-the slow corner. Release 1.5's metal fix moves the clock pins of five spare
-gates to other nets of the tree, as listed in the following table, with
-the flops' offsets from their neighbours' mean at the slow corner before
-and after (runs r33 and r35).
-
-========  ===========================  ===========================  ==========  ==========
-Group     From                         To                           r30 (ns)    r35 (ns)
-========  ===========================  ===========================  ==========  ==========
-04        not moved                    not moved                    +0.156      +0.134
-18        clknet_leaf_44_clk_core      clknet_leaf_40_clk_core      +0.090      +0.022
-78        clknet_leaf_44_clk_core      clknet_leaf_40_clk_core      +0.027      -0.014
-46        clknet_leaf_131_clk_core     clknet_leaf_49_clk_core      +0.016      -0.011
-67        clknet_leaf_72_clk_core      clknet_leaf_71_clk_core      +0.060      +0.076
-77        clknet_leaf_73_clk_core      clknet_leaf_74_clk_core      +0.057      +0.107
-========  ===========================  ===========================  ==========  ==========
-
-Groups 18 and 78 leave group 04's net, which then drives its gate sooner.
-Group 46's neighbours are the link-in registers that the fix moves
-earlier, and groups 67 and 77 reach a net that passes nearer. Every spare flop then lies
-within 0.140 ns of its neighbours at the slow corner and 0.089 ns at the
-fast corner, with hold margin at both. A gate shared by up to four
+In run r38 the flops of groups 48 and 49 lie up to 0.188 ns after their
+neighbours at the slow corner, beyond the target, because the hook judges
+the gates on placement estimates and their branches came out later once
+routed. The miss is listed in the README. A gate shared by up to four
 groups drew 0.45 mW in run r28, but its branch of up to 180 um took a
 buffer below it, and the tree builder then hung it up to 0.5 ns early.

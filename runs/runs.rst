@@ -67,6 +67,10 @@ r37  7aac768 B     3      signed off   +0.701    0         +0.026     0 [8]     
 r37  7aac768 G     3      signed off   +0.156    0         +0.037     9 [6]     0    960,344      61,762 [5]  r37_release_1_5.rst
 r37  7aac768 D     4      signed off   +0.393    0         +0.058     1 [6]     0    1,240,186    79,625 [5]  r37_release_1_5.rst
 r37  7aac768 E     4      signed off   +0.393    0         +0.058     1 [6]     0    1,240,186    79,625 [5]  r37_release_1_5.rst
+r38  b68517f       3      routed [21]  +0.529    0         +0.043     3 [6]     0    888,381      56,293      r38_step_boundary_layouts.rst
+r38  b68517f B     3      routed [21]  +0.642    0         +0.057     9 [6]     0    954,525      60,922      r38_step_boundary_layouts.rst
+r38  b68517f G     3      routed [21]  +0.280    0         +0.061     7 [6]     0    959,941      61,715      r38_step_boundary_layouts.rst
+r38  b68517f D     4      routed [21]  +0.563    0         +0.061     1 [6]     0    1,243,864    80,615      r38_step_boundary_layouts.rst
 ===  ============  =====  ===========  ========  ========  =========  ========  ===  ===========  ==========  ==============================
 
 [1] overflowed gcell edges of a trial global route outside the flow, 109 of
@@ -103,7 +107,10 @@ checked against its cell digest and the new per-layer digest; its figures
 are release 1.4's. [20] nine sets of clock pin moves on the routed
 derivative, each judged by the own skew and spare-gate checks; the row
 gives set 2, whose whole sign-off passed but for its record of figures.
-"E" marks the metal-only fix of the four-lane derivative.
+"E" marks the metal-only fix of the four-lane derivative. [21] the mended
+RTL in the working build, the flow's own timing of the functional mode and
+the edges over at the last global route; sign-off's slack, electrical and
+clock checks passed on each final layout.
 
 2. Other checks
 ===============
@@ -161,3 +168,9 @@ gives set 2, whose whole sign-off passed but for its record of figures.
 - The ``ci`` rule, which runs CI's branches side by side, failed with a
   missing target in its tests branch, in its layout branch and in the
   grade's branch in turn (``r37_release_1_5.rst``).
+- The testbench's step-boundary tests failed on the RTL before the mends
+  at every level where the defect stands, the monitor check of output
+  beats before input beat 2 and the held beat 2 failed on a copy of the
+  RTL with ``beat2_q`` held at 1, and the own skew check failed on
+  revision B's first layout of the mended RTL with link-in registers 0.480
+  ns after the clock's mean (``r38_step_boundary_layouts.rst``).
