@@ -403,3 +403,45 @@ own check takes late arrivals in the functional mode, so the target names
 both. The 208 link-in registers are 101 link_rx registers behind two gates
 enabled by lin_ready, 103 link_tx registers behind two gates enabled by
 lout_valid or start, and 4 ungated ones.
+
+11. Step boundary
+=================
+
+The step boundary was reviewed again after three defects at the ports were
+mended: a step in which no lane iterates now outlasts its Thevenin fetch,
+``lin_ready`` stays high once beat 0 is taken, and LIMITER is taken with
+ITERLIM. The review read the requirements, the specification and the
+interface description only. Its findings, their severity, the fix and the
+covering test or run are listed in the following table.
+
+====  ========================================  ==============  ========================================  ==================================================
+Id    Failing case                              Severity        Fix                                       Covered by
+====  ========================================  ==============  ========================================  ==================================================
+B1    ITERLIM 0 with beat 1 at edge 40 and      high            The output beats also wait for beat 2     the testbench holds beat 2 of every case step
+      beat 2 at edge 50: the fetch is back                      (specification, section 3.1, step 5),     without iterations back 40 cycles; it fails on a
+      at 12, so the text let the output                         as the sequencer already did.             copy of the RTL with the beat 2 flag held at 1
+      beats leave before beat 2 arrives.                                                                  (run r38)
+B2    A clk_cfg reset while an access waits     medium          A new access after a clk_cfg reset        not aimed at by a test; the bench's clk_cfg
+      for the step end: a new request waits                     waits for the captured one to complete    reset test cuts accesses at their acknowledge
+      for it, past the 12 cycles that the                       (specification 6.2, interface section
+      interface promised.                                       4).
+B3    A second swap request landing at the      medium          Rows for a request landing at the edge    the bench's swap test (``swap``); the edge after
+      edge at which a pending swap takes                        that accepts output beat 2 (absorbed)     output beat 2 is not aimed at by a test
+      effect: both "at once" and                                and at the edge after it (a second swap
+      "absorbed" applied.                                       at once).
+B4    The four-lane fetch: section 15.2 had     low             Section 15.2 gives reads in cycles 1 to   the derivative's bench figures (69 and 201
+      the last word back in cycle 12, and                       12 and the last word back in cycle 15.    cycles) and ``fetch_overrun`` at four lanes
+      section 3.1 in cycle 15.                                                                            (run r38)
+B5    A status read in the cycle of its         low             A row: the read returns the whole value   not aimed at by a test
+      update had no outcome, while the                          from before or after the update, and
+      interface says no other order is free.                    the order is free.
+B6    Thevenin words of group 3 at three        low             Section 15.1 says both lane counts        not aimed at by a test
+      lanes: no sentence said that they are                     store and read them back.
+      stored.
+B7    A clk_core reset during a table write:    low             The core performs the cut write again     the bench's core reset test holds a TOL write over
+      one sentence had the host write again,                    and then acknowledges it.                 the reset; a cut table write is not aimed at
+      another the core.
+====  ========================================  ==============  ========================================  ==================================================
+
+Every fix changed the documents only, since the block already behaved as
+the corrected sentences say.

@@ -88,7 +88,9 @@ timing applies on the port.
 - An access to a register that waits on nothing is acknowledged within
   12 ``clk_cfg`` cycles of ``cfg_req`` rising. An access that waits (section
   5.2 of the specification) is acknowledged within 12 ``clk_cfg`` cycles of
-  landing.
+  landing. After a ``clk_cfg`` reset, a new access also waits for an access
+  that the core side had captured before the reset to complete (section 6.2
+  of the specification).
 - Writes to read-only registers and to unused addresses are acknowledged and
   ignored. Reads of unused addresses return 0.
 
@@ -212,6 +214,10 @@ resource is given in the following table.
      - the access waits until the swap has taken effect, then reaches the new bank
    * - second swap request while one is pending
      - absorbed: one swap
+   * - swap request landing at the edge that accepts output beat 2, with a swap pending
+     - absorbed: the pending swap takes effect at the next edge, and no step runs from that edge on
+   * - swap request landing at the edge after the one that accepts output beat 2
+     - no step runs, so it takes effect at once, at the next edge
    * - table, Thevenin-read or settings access pending when the last output beat is accepted
      - lin_ready stays low until the access has landed, at most 8 cycles
    * - table or settings access becoming pending in the cycle in which beat 0 is accepted
@@ -228,6 +234,8 @@ resource is given in the following table.
      - the access completes without an acknowledge; the next request is new
    * - clk_core reset during a host access
      - not acknowledged until after the reset; the core performs it then
+   * - host read of STATUS, STEPS, NCSTEPS, ITERS, ITERCYC or FRAMERR in the cycle in which the block updates it
+     - the read returns the whole value from before or after the update; the order is free
 
 The order of host accesses is the order of the handshake, one at a time.
 The order between a host access and a step follows the rules above. No other

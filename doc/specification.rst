@@ -102,9 +102,10 @@ The step runs as follows.
    beat 2 and stays low until the step has ended.
 4. Each lane iterates (section 4) until its group has converged, a pivot has
    failed or the iteration limit is reached.
-5. When every lane is done and the last Thevenin word has been broadcast,
-   link_tx sends the three output beats. Beat 0 carries ``lout_first`` and
-   the not-converged flags ``lout_nconv``.
+5. When beat 2 has been accepted, every lane is done and the last Thevenin
+   word of the step has returned from the bank, link_tx sends the three
+   output beats. Beat 0 carries ``lout_first`` and the not-converged flags
+   ``lout_nconv``.
 6. The step ends at the edge that accepts output beat 2. At the next edge a
    pending bank swap takes effect, the held currents become the first guess of
    the next step, STATUS and the counters are updated, and STEPS counts the
@@ -129,8 +130,8 @@ last output beat accepted  201        measured, lout_ready high throughout
 The step therefore takes 201 cycles against the 272 of a time step. The
 output latency of a step in which no lane iterates, or which ends on a pivot
 failure, is free within the step bound of 272 cycles (270 in the grade). Such
-a step lasts at least until its Thevenin fetch has returned, in cycle 12 with
-three lanes and 15 with four. If the
+a step lasts at least until its beat 2 has been accepted and its Thevenin
+fetch has returned, in cycle 12 with three lanes and 15 with four. If the
 last iteration ran to the 80-cycle bound instead of its 63 scheduled cycles,
 the last output beat would be accepted at cycle 201 - 63 + 80 = 218, which
 leaves 54 cycles. The testbench measures the step and the iteration length
@@ -424,9 +425,10 @@ controls the resets.
   after it until the host sets ENABLE. A step in progress is lost, and the
   output beats of it that were not accepted are never sent.
 - The SRAMs keep their contents. A table write cut by the reset may leave
-  the addressed word undefined and is not acknowledged, so the host writes
-  it again. SRAM enables come from registers that the reset clears, so no
-  access starts during the reset.
+  the addressed word undefined for a moment. It is not acknowledged, and the
+  core performs it again after the reset (last item), so the word holds the
+  written value when the acknowledge arrives. SRAM enables come from
+  registers that the reset clears, so no access starts during the reset.
 - The pass-through keeps running.
 - cfg_front shows the reset in RSTAT.CORE_RESET, answers ID and RSTAT, and
   holds every other request until the core is out of reset. A request that
@@ -439,8 +441,10 @@ controls the resets.
   It takes no new request until the core's acknowledge level is low.
 - An access that cfg_back has already captured is completed, but not
   acknowledged, because the request level fell before the acknowledge rose.
-  cfg_back takes the next rising request level as a new access. A write that
-  was captured therefore lands, and the data of a read is dropped.
+  cfg_back takes the next rising request level as a new access, once the
+  captured one has completed, which is at the end of a running step if it
+  waits for one. A write that was captured therefore lands, and the data of
+  a read is dropped.
 - The solver, the links and the pass-through are not affected.
 - RSTAT.CORE_RESET reads 1 for two ``clk_cfg`` cycles after the reset ends,
   the reset value of its synchronizer, and core requests wait for it to clear.
@@ -1376,18 +1380,18 @@ PIVFAIL bit 3
 ================================  ================================  ================================
 
 The link protocol, the register map, the settings, the bank swap and the
-resets are revision B's.
+resets are revision B's. Both lane counts store and read back the Thevenin
+words of group 3, and at three lanes no lane uses them.
 
 15.2 Thevenin broadcast and cycle budgets
 -----------------------------------------
 
-The sequencer fetches three Thevenin words a lane from the active bank, one
-a cycle, so the broadcast takes cycles 1 to 12 of a step instead of 1 to 9.
-A lane's first iteration waits in cycle 16 of its schedule (section 10.4)
-until it holds its three open-circuit voltages and its three words, which
-arrive by cycle 21 after the step starts without a wait. Lane 3's last word
-arrives in cycle 12, so no lane waits, and the cycle counts are revision
-B's. The following table gives them as the testbench measures them at four
+The sequencer reads three Thevenin words a lane from the active bank, one a
+cycle, in cycles 1 to 12 of a step instead of 1 to 9, and the last word is
+back from the bank in cycle 15. A lane's first iteration waits in cycle 16 of
+its schedule (section 10.4) until it holds its three open-circuit voltages
+and its three words. Lane 3's last word reaches it before that cycle, so no
+lane waits, and the cycle counts are revision B's. The following table gives them as the testbench measures them at four
 lanes.
 
 ==============================  ==========  ==========  ========
@@ -1405,7 +1409,7 @@ pass-through latency            2 cycles    2 cycles    2 cycles
 The derivative has ten SRAM macros: the two Thevenin banks and a segment
 and a voltage table in each of the four lanes. A Thevenin bank holds
 16 topologies x 4 groups x 3 words, 192 of its 256 words, at the addresses
-of section 7, where the group field now reaches 3. Each lane table holds
+of section 7, where group 3 is used. Each lane table holds
 3 elements x 64 segments, 192 of 256 words. The address maps are those of
 section 7.
 
