@@ -165,17 +165,17 @@ parasitics to rounding.
 The Liberty views give the clock insertion delay inside the block as its
 shortest and longest clock-tree path. The chip's clock tree must allow for
 it at each clock pin. The following table gives both paths for a clock
-edge of zero transition, read from the views of run r17.
+edge of zero transition, read from the views of run r39.
 
 =======  ==========  =====================  =====================
 Corner   Clock       Revision A (ns)        Revision B (ns)
 =======  ==========  =====================  =====================
-slow     clk_core    0.695 to 0.915         0.777 to 0.996
-slow     clk_cfg     0.326 to 0.479         0.393 to 0.481
-typical  clk_core    0.442 to 0.583         0.495 to 0.634
-typical  clk_cfg     0.207 to 0.306         0.250 to 0.308
-fast     clk_core    0.303 to 0.398         0.340 to 0.434
-fast     clk_cfg     0.142 to 0.209         0.174 to 0.211
+slow     clk_core    0.637 to 0.994         0.612 to 0.916
+slow     clk_cfg     0.392 to 0.436         0.318 to 0.388
+typical  clk_core    0.406 to 0.633         0.396 to 0.589
+typical  clk_cfg     0.253 to 0.282         0.205 to 0.249
+fast     clk_core    0.277 to 0.434         0.272 to 0.404
+fast     clk_cfg     0.171 to 0.191         0.139 to 0.171
 =======  ==========  =====================  =====================
 
 The LEF gives the antenna gate and diffusion areas of each signal pin, so
@@ -287,14 +287,14 @@ cycles in one time step                272 in 2.0 us          270 in 1.8 us
 step, first beat in to last beat out   201 cycles, 1.48 us    201 cycles, 1.34 us
 iteration (ITERCYC)                    69 cycles              69 cycles
 pass-through                           2 cycles, 14.7 ns      2 cycles, 13.3 ns
-power at typical, workload             23.9 mW                26.3 mW
-static IR drop, worst rail             0.111%                 0.161%
+power at typical, workload             24.2 mW                25.9 mW
+static IR drop, worst rail             0.114%                 0.106%
 =====================================  =====================  =====================
 
 The views of the grade are built by ``make revb150-views`` in
 ``build/revb150/views``, with its spare map, as section 9 describes. The
 clock insertion delay inside the grade, read from the views of its layout
-of run r20, is given in the following table for a clock edge of zero
+of run r39, is given in the following table for a clock edge of zero
 transition. The shortest ``clk_core`` path is an SRAM's clock pin, which
 the grade clocks ahead of its capture flops, so the range is wider than in
 revision B.
@@ -302,15 +302,15 @@ revision B.
 =======  ==========  =====================
 Corner   Clock       Speed grade (ns)
 =======  ==========  =====================
-slow     clk_core    0.631 to 1.097
-slow     clk_cfg     0.338 to 0.403
-typical  clk_core    0.401 to 0.697
-typical  clk_cfg     0.216 to 0.258
-fast     clk_core    0.277 to 0.477
-fast     clk_cfg     0.147 to 0.176
+slow     clk_core    0.509 to 0.975
+slow     clk_cfg     0.378 to 0.397
+typical  clk_core    0.328 to 0.624
+typical  clk_cfg     0.238 to 0.256
+fast     clk_core    0.228 to 0.427
+fast     clk_cfg     0.162 to 0.177
 =======  ==========  =====================
 
-Power rises with the clock, 10% above revision B on the same workload, and
+Power rises with the clock, 7% above revision B on the same workload, and
 the chip's supply assumption of section 5 holds unchanged.
 
 12. Four-lane derivative
@@ -353,26 +353,26 @@ out, an iteration 69 cycles, and the pass-through exactly 2 cycles. The
 clocks, modes, port budgets and the 0.25 ns port-register window are
 revision B's. The views are built by ``make revb4l-views`` in
 ``build/revb4l/views``, with the spare map. The clock insertion delay
-inside the derivative of release 1.4, read from those views for a clock
-edge of zero transition, is given in the following table. The lane gates
+inside the derivative, read from the views of run r39 for a clock edge of
+zero transition, is given in the following table. The lane gates
 put a second gate above the lanes' registers, so the largest insertion of
-``clk_core`` is 0.21 ns later than in release 1.3 at the slow corner.
+``clk_core`` is about 0.2 ns later than in release 1.3 at the slow corner.
 
 =======  ==========  =====================
 Corner   Clock       Derivative (ns)
 =======  ==========  =====================
-slow     clk_core    0.807 to 1.261
-slow     clk_cfg     0.348 to 0.427
-typical  clk_core    0.513 to 0.805
-typical  clk_cfg     0.222 to 0.273
-fast     clk_core    0.353 to 0.550
-fast     clk_cfg     0.151 to 0.185
+slow     clk_core    0.807 to 1.237
+slow     clk_cfg     0.344 to 0.443
+typical  clk_core    0.514 to 0.791
+typical  clk_cfg     0.215 to 0.285
+fast     clk_core    0.353 to 0.539
+fast     clk_cfg     0.147 to 0.195
 =======  ==========  =====================
 
-The derivative draws 19.8 mW at the typical corner on sign-off's workload,
-against revision B's 23.9 mW and its own 26.9 mW in release 1.3, and its
-static drop with the feed points above is 0.122% on the worst rail (run
-r30). Each lane's clock gate closes while the lane is idle, so the figure
+The derivative draws 20.0 mW at the typical corner on sign-off's workload,
+against revision B's 24.2 mW and its own 26.9 mW in release 1.3, and its
+static drop with the feed points above is 0.127% on the worst rail (run
+r39). Each lane's clock gate closes while the lane is idle, so the figure
 rises toward the lanes' working share in a chip that steps without pause
 (``doc/specification.rst``, section 15.9). The chip's supply assumption of
 section 5 holds with the derivative's wider set of stripes.

@@ -1320,29 +1320,28 @@ DOUT pins, beyond the 20 um keep-out and the 15 um pin band (run r20).
 --------------------------------
 
 The grade is compared with revision B in the following table. Utilization
-is on the basis of section 11.2, without and with the spares. The grade's
-figures come from run r20, and revision B's from run r17.
+is on the basis of section 11.2, without and with the spares. Both
+columns come from run r39.
 
 ==================================  ====================  ====================
 Figure                              Revision B            Speed grade
 ==================================  ====================  ====================
-setup and hold slack, sign-off      +0.701, +0.026 ns     +0.156, +0.037 ns
-cells after synthesis               51,471                51,943
-cells after routing                 60,325                61,762
-standard-cell area, final           951,889 um2           960,344 um2
-spare groups, share of placed       84, 2.24%             92, 2.43%
+setup and hold slack, sign-off      +0.581, +0.018 ns     +0.210, +0.015 ns
+cells after synthesis               51,324                52,122
+cells after routing                 60,914                61,707
+standard-cell area, final           954,525 um2           959,941 um2
+spare groups, share of placed       86, 2.29%             92, 2.42%
 cells
-utilization at the floorplan        55.0%, 56.3%          55.1%, 56.5%
-utilization placed                  56.7%, 58.0%          57.3%, 58.6%
-power, workload, typical            23.9 mW               26.3 mW
-static IR drop, worst rail          0.111%                0.161%
+utilization at the floorplan        54.9%, 56.2%          55.3%, 56.7%
+utilization placed                  56.7%, 58.0%          57.3%, 58.7%
+power, workload, typical            24.2 mW               25.9 mW
+static IR drop, worst rail          0.114%                0.106%
 ==================================  ====================  ====================
 
-The grade's worst setup path selects a MAC operand in lane 2, from the
-schedule register ``slot_q[28]`` to a partial-product register. The
-placed utilization without spares stays within the floorplan check's 58%.
-Power rises by 10% with the clock, and the static drop stays far below
-3%.
+The grade's worst setup path runs through lane 1's reciprocal, from the
+operand register ``operand_a_q[14]`` to a quotient bit. The placed
+utilization without spares stays within the floorplan check's 58%. Power
+rises by 7% with the clock, and the static drop stays far below 3%.
 
 15. Four-lane derivative
 ========================
@@ -1612,30 +1611,29 @@ far below 3%.
 The derivative is compared with revision B and with its own release 1.3
 in the following table. Utilization is on the basis of section 11.2,
 without and with the spares. The derivative's figures come from runs r24
-and r30, and revision B's from run r17.
+and r39, and revision B's from run r39.
 
 ==================================  ====================  ====================  ====================
-Figure                              Revision B            Derivative, r24       Derivative, r30
+Figure                              Revision B, r39       Derivative, r24       Derivative, r39
 ==================================  ====================  ====================  ====================
-cells after synthesis               51,471                67,675                67,157
-cells after routing                 60,325                79,654                79,625
-standard-cell area, final           951,889 um2           1,237,784 um2         1,240,186 um2
+cells after synthesis               51,324                67,675                67,861
+cells after routing                 60,914                79,654                80,605
+standard-cell area, final           954,525 um2           1,237,784 um2         1,243,864 um2
 die area                            2,132,056 um2         2,719,513 um2         2,719,513 um2
-utilization at the floorplan        55.0%, 56.3%          55.2%, 56.6%          55.1%, 56.7%
-utilization placed                  56.7%, 58.0%          57.1%, 58.5%          57.0%, 58.5%
-spare groups, share of placed       84, 2.24%             117, 2.39%            115, 2.74%
+utilization at the floorplan        54.9%, 56.2%          55.2%, 56.6%          55.4%, 56.9%
+utilization placed                  56.7%, 58.0%          57.1%, 58.5%          57.2%, 58.7%
+spare groups, share of placed       86, 2.29%             117, 2.39%            114, 2.70%
 cells
-setup and hold slack, sign-off      +0.701, +0.026 ns     +0.447, +0.057 ns     +0.393, +0.058 ns
-port registers from the mean        0.111 ns              0.213 ns              0.277 ns
-power, workload, typical            23.9 mW               26.9 mW               19.8 mW
-static IR drop, worst rail          0.111%                0.108%                0.122%
+setup and hold slack, sign-off      +0.581, +0.018 ns     +0.447, +0.057 ns     +0.542, +0.055 ns
+port registers from the mean        0.215 ns              0.213 ns              0.204 ns
+power, workload, typical            24.2 mW               26.9 mW               20.0 mW
+static IR drop, worst rail          0.114%                0.108%                0.127%
 ITERCYC, step                       69, 201 cycles        69, 201 cycles        69, 201 cycles
 ==================================  ====================  ====================  ====================
 
 The placed utilization without spares stays within the floorplan check's
-58%. The synthesis of run r30 has 518 cells fewer than that of release 1.3
-although the lane gates add 12 flops and 4 gates, since the patch changes
-the netlist that synthesis starts from.
+58%. The lane gates of section 15.11 take the workload's power from release
+1.3's 26.9 mW to 20.0 mW.
 
 15.11 Lane clock gates
 ----------------------

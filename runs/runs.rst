@@ -71,6 +71,10 @@ r38  b68517f       3      routed [21]  +0.529    0         +0.043     3 [6]     
 r38  b68517f B     3      routed [21]  +0.642    0         +0.057     9 [6]     0    954,525      60,922      r38_step_boundary_layouts.rst
 r38  b68517f G     3      routed [21]  +0.280    0         +0.061     7 [6]     0    959,941      61,715      r38_step_boundary_layouts.rst
 r38  b68517f D     4      routed [21]  +0.563    0         +0.061     1 [6]     0    1,243,864    80,615      r38_step_boundary_layouts.rst
+r39  b68517f       3      signed off   +0.433    0         +0.038     3 [6]     0    888,381      56,285      r39_release_1_6.rst
+r39  b68517f B     3      signed off   +0.581    0         +0.018     9 [6]     0    954,525      60,914      r39_release_1_6.rst
+r39  b68517f G     3      signed off   +0.210    0         +0.015     7 [6]     0    959,941      61,707      r39_release_1_6.rst
+r39  b68517f D     4      signed off   +0.542    0         +0.055     1 [6]     0    1,243,864    80,605      r39_release_1_6.rst
 ===  ============  =====  ===========  ========  ========  =========  ========  ===  ===========  ==========  ==============================
 
 [1] overflowed gcell edges of a trial global route outside the flow, 109 of
