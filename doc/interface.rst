@@ -231,9 +231,9 @@ resource is given in the following table.
    * - CTRL write of LIMITER during a step (revision B)
      - CTRL reads the new value at once. The running step keeps the value taken at its beat 0, and the next step's beat 0 takes the new one
    * - clk_cfg reset while cfg_back performs an access
-     - the access completes without an acknowledge; the next request is new
+     - the access completes without an acknowledge; the next request is new, and a cfg_req still high when rst_cfg_n rises is one
    * - clk_core reset during a host access
-     - not acknowledged until after the reset; the core performs it then
+     - not acknowledged until after the reset; the core performs it then, and a cut write of the Thevenin load bank goes to the load bank after the reset (bank 1)
    * - host read of STATUS, STEPS, NCSTEPS, ITERS, ITERCYC or FRAMERR in the cycle in which the block updates it
      - the read returns the whole value from before or after the update; the order is free
 

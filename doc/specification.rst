@@ -427,12 +427,18 @@ controls the resets.
 - The SRAMs keep their contents. A table write cut by the reset may leave
   the addressed word undefined for a moment. It is not acknowledged, and the
   core performs it again after the reset (last item), so the word holds the
-  written value when the acknowledge arrives. SRAM enables come from
-  registers that the reset clears, so no access starts during the reset.
+  written value when the acknowledge arrives. A cut write of the Thevenin
+  load bank is performed again on the load bank after the reset, which is
+  then bank 1, so a word that had landed in bank 0 can be in both banks.
+  SRAM enables come from registers that the reset clears, so no access
+  starts during the reset.
 - The pass-through keeps running.
 - cfg_front shows the reset in RSTAT.CORE_RESET, answers ID and RSTAT, and
   holds every other request until the core is out of reset. A request that
   the core had captured is performed again after the reset.
+- cfg_front samples the released core reset on ``clk_cfg``. RSTAT.CORE_RESET
+  shows a reset only if ``rst_core_n`` stays low for at least two ``clk_cfg``
+  periods while ``clk_cfg`` runs. A shorter pulse still resets the core.
 
 6.2 Reset of clk_cfg alone
 --------------------------
@@ -445,6 +451,8 @@ controls the resets.
   captured one has completed, which is at the end of a running step if it
   waits for one. A write that was captured therefore lands, and the data of
   a read is dropped.
+- A ``cfg_req`` still high when ``rst_cfg_n`` rises is taken as a new
+  access, so an access cut by the reset is made again.
 - The solver, the links and the pass-through are not affected.
 - RSTAT.CORE_RESET reads 1 for two ``clk_cfg`` cycles after the reset ends,
   the reset value of its synchronizer, and core requests wait for it to clear.
@@ -631,8 +639,10 @@ with the held currents. It waits in cycle 16 until the lane has received all
 three open-circuit voltages and its three Thevenin words, and the wait is
 counted in ITERCYC. With both partners ready and the Thevenin words
 delivered within 21 cycles after the cycle in which the step starts, the
-first iteration does not wait. A slow sender can therefore make ITERCYC
-exceed 80.
+first iteration does not wait. When beat 2 is accepted c cycles after
+beat 0, the first iteration, ITERCYC (which saturates at 255) and the step
+each take max(0, c - 21) cycles more. A slow sender can therefore make
+ITERCYC exceed 80.
 
 ITERCYC takes only iterations whose currents are registered. An iteration
 stopped by a pivot failure is not counted, so ITERCYC reads 0 after a step
