@@ -439,7 +439,7 @@ $(addprefix revb-,$(REVB_LAYOUT)): $(FINAL_DEF)
 revb-%: $(REVB_SRC)/patched
 	$(MAKE) $* BUILD=$(REVB) RTL_DIR=$(REVB_SRC)/rtl TB_DIR=$(REVB_SRC)/tb \
 	  FLOORPLAN_TCL=eco/floorplan.tcl FROZEN_DEF=$(FINAL_DEF) SIGNOFF_CONFIG=signoff/$(TOP)_revb.toml \
-	  ROUTE_SETTINGS=eco/revb_route.tcl \
+	  SPARES_HOOK=eco/spares_by_kind.tcl ROUTE_SETTINGS=eco/revb_route.tcl \
 	  BASE_LAYERS_DIGEST=checks/base_layers/$(TOP)-revb.txt \
 	  CHECK_UTIL_MAX=$(REVB_UTIL_MAX) PICTURE_LEVEL="revision B"
 
@@ -474,7 +474,7 @@ $(addprefix revb150-,$(REVB_LAYOUT)): $(REVB_FINAL_DEF)
 revb150-%: $(REVB150_SRC)/patched
 	$(MAKE) $* BUILD=$(REVB150) RTL_DIR=$(REVB150_SRC)/rtl TB_DIR=$(REVB150_SRC)/tb \
 	  SDC_FUNC=$(REVB150_SRC)/constraints/$(TOP)_func.sdc SDC_SHIFT=$(REVB150_SRC)/constraints/$(TOP)_shift.sdc \
-	  FLOORPLAN_TCL=eco/floorplan.tcl SPARES_HOOK=eco/revb150_spares.tcl CTS_HOOK=eco/revb150_sram_clock.tcl \
+	  FLOORPLAN_TCL=eco/floorplan.tcl SPARES_HOOK=eco/spares_by_kind.tcl CTS_HOOK=eco/revb150_sram_clock.tcl \
 	  PICTURE_LEVEL="revision B at 150 MHz" \
 	  FROZEN_DEF=$(REVB_FINAL_DEF) SIGNOFF_CONFIG=signoff/$(TOP)_revb_150.toml \
 	  BASE_LAYERS_DIGEST=checks/base_layers/$(TOP)-revb-150.txt \
@@ -530,7 +530,7 @@ revb4l-%: $(REVB4L_SRC)/patched
 	$(MAKE) $* BUILD=$(REVB4L) RTL_DIR=$(REVB4L_SRC)/rtl TB_DIR=$(REVB4L_SRC)/tb \
 	  FLOORPLAN_TCL=eco/revb4l_floorplan.tcl FLOORPLAN_SOURCES=eco/revb4l_read_regions.tcl \
 	  PIN_SCRIPT=eco/revb4l_released_pins.tcl \
-	  SPARES_HOOK=eco/revb4l_spares.tcl SPARES_SOURCES=eco/revb150_spares.tcl \
+	  SPARES_HOOK=eco/revb4l_spares.tcl SPARES_SOURCES=eco/spares_by_kind.tcl \
 	  CTS_HOOK=eco/revb4l_port_clock.tcl CTS_SETTINGS=eco/revb4l_tree.tcl \
 	  PICTURE_LEVEL="four-lane derivative" \
 	  FROZEN_DEF=$(REVB_FINAL_DEF) SIGNOFF_CONFIG=signoff/$(TOP)_revb_4l.toml \

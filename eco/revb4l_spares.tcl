@@ -2,8 +2,8 @@
 # revb4l_spares.tcl : spare cover, then a spare clock gate per group
 # =============================================================================
 
-# Cover by kind and firm placement, as in the 150 MHz grade
-source eco/revb150_spares.tcl
+# Cover by kind and firm placement, as in revision B and the 150 MHz grade
+source eco/spares_by_kind.tcl
 
 # Each spare flop's clock pin drew about 6 uW on the workload while it held a
 # tied input. Each group's two flops hang on a spare clock gate beside them,

@@ -1,10 +1,11 @@
 # =============================================================================
-# revb150_spares.tcl : spare cover by kind, then held firm
+# spares_by_kind.tcl : spare cover by kind, then held firm
 # =============================================================================
 
 # The spare stage covers tiles from the groups' centres, and a group's cells
-# stand up to 9 um from its centre. In the grade's first layout a cell lay
-# 115.8 um from the nearest spare flop, beyond the floorplan check's 115 um.
+# stand up to 9 um from its centre. A cell then lay 115.8 um (the grade's
+# first layout) and 120.0 um (revision B, run r39) from the nearest spare
+# flop, beyond the floorplan check's 115 um.
 # Here every row tile is measured against the placed cells of each kind. A
 # tile centre more than 108 um from a kind, the check's limit less the 7 um
 # from a cell to its tile centre, gets a group, and the placement is
