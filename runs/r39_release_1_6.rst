@@ -71,8 +71,8 @@ floorplan targets        pass          pass          pass          pass
 spares and spread        pass          fail          pass          pass
 scan flush, 8 chains     pass          pass          pass          pass
 reset unknowns           pass          pass          pass          pass
-port-register skew       pass          pass          pass          0.204 nsOWN
-spare gates              -             -             -             passG
+port-register skew       pass          pass          pass          pass
+spare gates              -             -             -             fail
 lane-gate property       -             -             -             pass
 base layers              pass          pass          pass          pass
 =======================  ============  ============  ============  ============
@@ -90,7 +90,16 @@ added 5 groups, 91 in all, and every cell then lay within 107.1 um of a
 spare dffr. The released flow of revision B was not changed after this
 run, so the miss is listed in ``tb/pending`` as ``spare_spread``.
 
-passGTEXT
+The derivative's spare-gate check failed at the slow corner and passed at
+the fast corner::
+
+  Skew:    worst offset +0.188 ns, spare_g49_dffrs against its neighbours' mean (3 of 228 beyond 0.150 ns)
+  Result:  FAIL at the slow corner (3 failures)
+
+Groups 48 and 49 hang on one leaf of the tree with group 79. The tree
+stage's balance put them at +0.072 and +0.114 ns on placement estimates,
+and routing made all three about 0.07 ns later. The miss is listed in
+``tb/pending`` as ``spare_gates``.
 
 4. Not checked
 ==============
