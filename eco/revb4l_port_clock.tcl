@@ -121,22 +121,41 @@ while {[llength $pending] > 0} {
 }
 
 # Gates beyond the window tried on the nets nearby whose arrival at their
-# driver, plus the gate's branch delay, comes nearest
+# driver, plus the gate's branch delay, comes nearest. A net that already
+# drives a spare gate is left out: in run r39 a third gate joined such a
+# leaf, made the two already there later too, and all three came out about
+# 0.07 ns later once routed. A net that brings the flops early is also tried
+# through a delay buffer beside the gate, since the tree's levels lie 0.1 to
+# 0.3 ns apart and in run r39 two gates found no net within 0.11 ns.
+set delay_master [[ord::get_db] findMaster sg13g2_buf_1]
+
+proc spare_gate_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[string match "spare_g*_clock_gate" [[$iterm getInst] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 set spare_report [open $reports/spare_clock.rpt w]
-puts $spare_report [format "%-22s %10s %10s %10s  %-28s %s" gate "target ns" "before ns" "after ns" "clock net" "offsets tried"]
+puts $spare_report [format "%-22s %10s %10s %10s  %-28s %-6s %s" gate "target ns" "before ns" "after ns" "clock net" delay "offsets tried"]
 set spare_taken {}
 set spare_moves 0
+set spare_delays 0
 foreach gate [$spare_block getInsts] {
-  if {![regexp {^(spare_g\d+)_clock_gate$} [$gate getName] -> prefix]} {
+  if {![regexp {^spare_g(\d+)_clock_gate$} [$gate getName] -> number]} {
     continue
   }
+  set prefix spare_g$number
   set clock_pin [$gate findITerm CLK]
   set flops [list [[$spare_block findInst ${prefix}_dffr] findITerm CLK] [[$spare_block findInst ${prefix}_dffrs] findITerm CLK]]
   lassign [spare_place $clock_pin] x y
   set target [spare_target $x $y]
   set current [$clock_pin getNet]
   set before [spare_offset $flops $target]
-  set best $current
+  set best [list $current 0]
   set best_offset $before
   set tried {}
   if {abs($before) > $spare_window} {
@@ -146,33 +165,71 @@ foreach gate [$spare_block getInsts] {
       if {$net eq $current || [dict exists $spare_taken [$net getName]] || [spare_sinks $net] >= $spare_fanout} {
         continue
       }
-      if {[spare_distance $net $x $y] > $spare_reach} {
+      if {[spare_gate_count $net] > 0 || [spare_distance $net $x $y] > $spare_reach} {
         continue
       }
       lappend ranked [list [expr {abs([spare_arrival [spare_driver $net]] + $below - $target)}] $net]
     }
+
+    # Delay buffer, unused until a net brings the flops early
+    set delay [odb::dbInst_create $spare_block $delay_master spare${number}_clock_delay]
+    set delay_net [odb::dbNet_create $spare_block spare${number}_delayed_clock]
+    [$delay findITerm X] connect $delay_net
+    $delay setLocation [lindex [$gate getLocation] 0] [lindex [$gate getLocation] 1]
+    $delay setPlacementStatus PLACED
+
+    set trials [list $current]
     foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$spare_candidates - 1}]] {
-      set net [lindex $entry 1]
-      $clock_pin disconnect
-      $clock_pin connect $net
-      set offset [spare_offset $flops $target]
-      lappend tried [format "%+.3f" $offset]
-      if {abs($offset) < abs($best_offset)} {
-        set best $net
-        set best_offset $offset
+      lappend trials [lindex $entry 1]
+    }
+    foreach net $trials {
+      if {$net eq $current} {
+        set offset $before
+      } else {
+        $clock_pin disconnect
+        $clock_pin connect $net
+        set offset [spare_offset $flops $target]
+        lappend tried [format "%+.3f" $offset]
+        if {abs($offset) < abs($best_offset)} {
+          set best [list $net 0]
+          set best_offset $offset
+        }
+      }
+      if {$offset < -$spare_window} {
+        $clock_pin disconnect
+        $clock_pin connect $delay_net
+        [$delay findITerm A] connect $net
+        set offset [spare_offset $flops $target]
+        lappend tried [format "%+.3fd" $offset]
+        if {abs($offset) < abs($best_offset)} {
+          set best [list $net 1]
+          set best_offset $offset
+        }
+        [$delay findITerm A] disconnect
       }
     }
-    if {[$clock_pin getNet] ne $best} {
-      $clock_pin disconnect
-      $clock_pin connect $best
+
+    lassign $best net delayed
+    $clock_pin disconnect
+    if {$delayed} {
+      [$delay findITerm A] connect $net
+      $clock_pin connect $delay_net
+      $delay setDoNotTouch 1
+      $delay_net setDoNotTouch 1
+      incr spare_delays
+    } else {
+      $clock_pin connect $net
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $delay_net
     }
-    if {$best ne $current} {
-      dict set spare_taken [$best getName] 1
+    if {$net ne $current} {
+      dict set spare_taken [$net getName] 1
       incr spare_moves
     }
   }
-  puts $spare_report [format "%-22s %10.3f %+10.3f %+10.3f  %-28s %s" [$gate getName] $target $before \
-    [spare_offset $flops $target] [$best getName] $tried]
+  lassign $best net delayed
+  puts $spare_report [format "%-22s %10.3f %+10.3f %+10.3f  %-28s %-6s %s" [$gate getName] $target $before \
+    [spare_offset $flops $target] [$net getName] [expr {$delayed ? "buf_1" : "-"}] $tried]
 }
 close $spare_report
 
@@ -186,7 +243,7 @@ foreach entry $spare_gate_ties {
   $net setDoNotTouch 1
   [$iterm getInst] setDoNotTouch 1
 }
-puts "Spare clock gates: [expr {[llength $spare_gate_ties] / 2}] tied closed, $spare_moves moved in the tree"
+puts "Spare clock gates: [expr {[llength $spare_gate_ties] / 2}] tied closed, $spare_moves moved in the tree, $spare_delays behind a delay buffer"
 
 # With revision B's trigger of 0.12 ns a link-in gate estimated 0.11 ns late
 # at the tree was left alone, and its registers lay 0.28 ns after the mean
