@@ -75,6 +75,8 @@ r39  b68517f       3      signed off   +0.433    0         +0.038     3 [6]     
 r39  b68517f B     3      signed off   +0.581    0         +0.018     9 [6]     0    954,525      60,914      r39_release_1_6.rst
 r39  b68517f G     3      signed off   +0.210    0         +0.015     7 [6]     0    959,941      61,707      r39_release_1_6.rst
 r39  b68517f D     4      signed off   +0.542    0         +0.055     1 [6]     0    1,243,864    80,605      r39_release_1_6.rst
+r40  409fb2f B     3      routed [22]  +0.688    0         +0.060     5 [6]     0    954,988      60,473      r40_spare_misses.rst
+r40  a64ca67 D     4      routed [22]  +0.502    0         +0.062     1 [6]     0    1,240,812    80,153      r40_spare_misses.rst
 ===  ============  =====  ===========  ========  ========  =========  ========  ===  ===========  ==========  ==============================
 
 [1] overflowed gcell edges of a trial global route outside the flow, 109 of
@@ -114,7 +116,9 @@ gives set 2, whose whole sign-off passed but for its record of figures.
 "E" marks the metal-only fix of the four-lane derivative. [21] the mended
 RTL in the working build, the flow's own timing of the functional mode and
 the edges over at the last global route; sign-off's slack, electrical and
-clock checks passed on each final layout.
+clock checks passed on each final layout. [22] the working build, the
+flow's own timing of the functional mode and the edges over at the last
+global route; no sign-off check ran on these layouts.
 
 2. Other checks
 ===============
