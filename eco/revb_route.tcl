@@ -8,7 +8,8 @@
 # the repair keeps 0.06 ns in hand.
 set hold_margin 0.06
 
-# One register output that the global route estimated under the 15% margin
-# read 303.9 fF at sign-off, over the limit of 300 fF, so the repair keeps
-# 25% of the limit in hand.
-set cap_margin 25
+# Register outputs that the global route estimated under the margin read
+# 303.9 fF (15% margin) and 305.1 fF (25% margin, a net of lane 0 that
+# runs about 1.2 mm round a congested corner) at sign-off, over the limit
+# of 300 fF, so the repair keeps 40% of the limit in hand.
+set cap_margin 40
