@@ -77,6 +77,10 @@ r39  b68517f G     3      signed off   +0.210    0         +0.015     7 [6]     
 r39  b68517f D     4      signed off   +0.542    0         +0.055     1 [6]     0    1,243,864    80,605      r39_release_1_6.rst
 r40  409fb2f B     3      routed [22]  +0.688    0         +0.060     5 [6]     0    954,988      60,473      r40_spare_misses.rst
 r40  a64ca67 D     4      routed [22]  +0.502    0         +0.062     1 [6]     0    1,240,812    80,153      r40_spare_misses.rst
+r41  3fdf54c       3      signed off   +0.433    0         +0.038     3 [6]     0    888,381      56,285      r41_release_candidate.rst
+r41  3fdf54c B     3      failed [23]  +0.664    0         +0.024     5 [6]     0    954,988      60,465      r41_release_candidate.rst
+r41  3fdf54c G     3      signed off   +0.210    0         +0.015     7 [6]     0    959,941      61,707      r41_release_candidate.rst
+r41  3fdf54c D     4      signed off   +0.485    0         +0.059     1 [6]     0    1,240,812    80,143      r41_release_candidate.rst
 ===  ============  =====  ===========  ========  ========  =========  ========  ===  ===========  ==========  ==============================
 
 [1] overflowed gcell edges of a trial global route outside the flow, 109 of
@@ -118,7 +122,9 @@ RTL in the working build, the flow's own timing of the functional mode and
 the edges over at the last global route; sign-off's slack, electrical and
 clock checks passed on each final layout. [22] the working build, the
 flow's own timing of the functional mode and the edges over at the last
-global route; no sign-off check ran on these layouts.
+global route; no sign-off check ran on these layouts. [23] whole sign-off
+that failed on one register output at 305.1 fF, over the capacitance limit
+of 300 fF.
 
 2. Other checks
 ===============
