@@ -167,17 +167,17 @@ parasitics to rounding.
 The Liberty views give the clock insertion delay inside the block as its
 shortest and longest clock-tree path. The chip's clock tree must allow for
 it at each clock pin. The following table gives both paths for a clock
-edge of zero transition, read from the views of run r39.
+edge of zero transition, read from the views of run r42.
 
 =======  ==========  =====================  =====================
 Corner   Clock       Revision A (ns)        Revision B (ns)
 =======  ==========  =====================  =====================
-slow     clk_core    0.637 to 0.994         0.612 to 0.916
-slow     clk_cfg     0.392 to 0.436         0.318 to 0.388
-typical  clk_core    0.406 to 0.633         0.396 to 0.589
-typical  clk_cfg     0.253 to 0.282         0.205 to 0.249
-fast     clk_core    0.277 to 0.434         0.272 to 0.404
-fast     clk_cfg     0.171 to 0.191         0.139 to 0.171
+slow     clk_core    0.637 to 0.994         0.777 to 1.007
+slow     clk_cfg     0.392 to 0.436         0.361 to 0.403
+typical  clk_core    0.406 to 0.633         0.495 to 0.640
+typical  clk_cfg     0.253 to 0.282         0.231 to 0.258
+fast     clk_core    0.277 to 0.434         0.337 to 0.437
+fast     clk_cfg     0.171 to 0.191         0.157 to 0.176
 =======  ==========  =====================  =====================
 
 The LEF gives the antenna gate and diffusion areas of each signal pin, so
@@ -188,7 +188,7 @@ crosses the block's edge. The unread inputs (``cfg_addr[1:0]`` and
 10. Spare cells and metal-only fixes
 ====================================
 
-Every level carries 84 to 115 groups of spare cells, spread so that every
+Every level carries 85 to 114 groups of spare cells, spread so that every
 standard cell lies within 115 um of a spare of each kind (section 13 of the
 specification). Every spare cell is named ``spare_gNN_KIND``. The spare map
 of each level, with every spare cell's master, place and orientation, is
@@ -261,6 +261,9 @@ sign-off runs the spare-gate check on the fix's routed layout as well as
 the checks of step 6. That check opens every spare gate by case analysis
 and reports each spare flop's clock arrival against its neighbours and its
 hold slack, so the fix can look up the group it uses before it is drawn.
+Twelve of the spare gates take their clock through a delay buffer,
+``spareNN_clock_delay``, which the spare map does not list because it is
+part of the clock tree.
 Release 1.5 moved the clock pins of the spare gates of groups 18, 46, 67,
 77 and 78 of release 1.4's layout to other nets.
 
@@ -289,8 +292,8 @@ cycles in one time step                272 in 2.0 us          270 in 1.8 us
 step, first beat in to last beat out   201 cycles, 1.48 us    201 cycles, 1.34 us
 iteration (ITERCYC)                    69 cycles              69 cycles
 pass-through                           2 cycles, 14.7 ns      2 cycles, 13.3 ns
-power at typical, workload             24.2 mW                25.9 mW
-static IR drop, worst rail             0.114%                 0.106%
+power at typical, workload             24.3 mW                25.9 mW
+static IR drop, worst rail             0.095%                 0.106%
 =====================================  =====================  =====================
 
 The views of the grade are built by ``make revb150-views`` in
@@ -355,7 +358,7 @@ out, an iteration 69 cycles, and the pass-through exactly 2 cycles. The
 clocks, modes, port budgets and the 0.25 ns port-register window are
 revision B's. The views are built by ``make revb4l-views`` in
 ``build/revb4l/views``, with the spare map. The clock insertion delay
-inside the derivative, read from the views of run r39 for a clock edge of
+inside the derivative, read from the views of run r42 for a clock edge of
 zero transition, is given in the following table. The lane gates
 put a second gate above the lanes' registers, so the largest insertion of
 ``clk_core`` is about 0.2 ns later than in release 1.3 at the slow corner.
@@ -363,18 +366,18 @@ put a second gate above the lanes' registers, so the largest insertion of
 =======  ==========  =====================
 Corner   Clock       Derivative (ns)
 =======  ==========  =====================
-slow     clk_core    0.807 to 1.237
+slow     clk_core    0.800 to 1.237
 slow     clk_cfg     0.344 to 0.443
-typical  clk_core    0.514 to 0.791
+typical  clk_core    0.509 to 0.791
 typical  clk_cfg     0.215 to 0.285
-fast     clk_core    0.353 to 0.539
+fast     clk_core    0.350 to 0.539
 fast     clk_cfg     0.147 to 0.195
 =======  ==========  =====================
 
 The derivative draws 20.0 mW at the typical corner on sign-off's workload,
-against revision B's 24.2 mW and its own 26.9 mW in release 1.3, and its
-static drop with the feed points above is 0.127% on the worst rail (run
-r39). Each lane's clock gate closes while the lane is idle, so the figure
+against revision B's 24.3 mW and its own 26.9 mW in release 1.3, and its
+static drop with the feed points above is 0.134% on the worst rail (run
+r42). Each lane's clock gate closes while the lane is idle, so the figure
 rises toward the lanes' working share in a chip that steps without pause
 (``doc/specification.rst``, section 15.9). The chip's supply assumption of
 section 5 holds with the derivative's wider set of stripes.

@@ -1059,7 +1059,11 @@ group gets a further group, and the placement is legalized again.
 A cell lies up to 7 um from its tile's centre and a group's cell up to about
 9 um from the group's centre, so the distance from any standard cell to the
 nearest spare of each kind is held at 115 um or less by the floorplan target
-check.
+check. Covered from the groups' centres alone, one cell of revision B lay
+120.0 um from a spare flop (run r39). Revision B, the grade and the
+derivative therefore also measure every row tile against the placed spare
+cells of each kind, and a tile more than 108 um from a kind gets a further
+group (section 14.5).
 
 The lower bound on the count is set by the row area. A hexagonal lattice
 covers 2.6 r2 a group at radius r, so 1.41 mm2 of rows at 100 um needs at
@@ -1331,21 +1335,21 @@ DOUT pins, beyond the 20 um keep-out and the 15 um pin band (run r20).
 
 The grade is compared with revision B in the following table. Utilization
 is on the basis of section 11.2, without and with the spares. Both
-columns come from run r39.
+columns come from run r42.
 
 ==================================  ====================  ====================
 Figure                              Revision B            Speed grade
 ==================================  ====================  ====================
-setup and hold slack, sign-off      +0.581, +0.018 ns     +0.210, +0.015 ns
+setup and hold slack, sign-off      +0.457, +0.029 ns     +0.210, +0.015 ns
 cells after synthesis               51,324                52,122
-cells after routing                 60,914                61,707
-standard-cell area, final           954,525 um2           959,941 um2
-spare groups, share of placed       86, 2.29%             92, 2.42%
+cells after routing                 60,543                61,707
+standard-cell area, final           954,253 um2           959,941 um2
+spare groups, share of placed       91, 2.42%             92, 2.42%
 cells
-utilization at the floorplan        54.9%, 56.2%          55.3%, 56.7%
-utilization placed                  56.7%, 58.0%          57.3%, 58.7%
-power, workload, typical            24.2 mW               25.9 mW
-static IR drop, worst rail          0.114%                0.106%
+utilization at the floorplan        54.9%, 56.3%          55.3%, 56.7%
+utilization placed                  56.7%, 58.1%          57.3%, 58.7%
+power, workload, typical            24.3 mW               25.9 mW
+static IR drop, worst rail          0.095%                0.106%
 ==================================  ====================  ====================
 
 The grade's worst setup path runs through lane 1's reciprocal, from the
@@ -1541,11 +1545,11 @@ derivative's own.
   link-in group holds 208 registers over a pin band 620 um long, and the
   lane gates make the tree about 0.3 ns deeper than in release 1.3.
   Registers without a clock arrival, the spare flops behind their closed
-  gates, stay out of the mean. The step made no move in run r38, and every
-  port register lies within 0.188 ns of the clock's mean by the own check.
+  gates, stay out of the mean. The step made no move in run r42, and every
+  port register lies within 0.196 ns of the clock's mean by the own check.
 - The spare groups are measured by kind and held FIRM once placed, with
   the spread check at 115 um. Each group holds a spare clock gate and a
-  fourth tie cell (section 15.12). Run r38 has 114 groups, 1,824 cells and
+  fourth tie cell (section 15.12). Run r42 has 114 groups, 1,824 cells and
   31,233 um2, 2.70% of the placed cell area.
 
 The SRAMs' clock pins stay on the tree that the builder makes, as in
@@ -1621,23 +1625,23 @@ far below 3%.
 The derivative is compared with revision B and with its own release 1.3
 in the following table. Utilization is on the basis of section 11.2,
 without and with the spares. The derivative's figures come from runs r24
-and r39, and revision B's from run r39.
+and r42, and revision B's from run r42.
 
 ==================================  ====================  ====================  ====================
-Figure                              Revision B, r39       Derivative, r24       Derivative, r39
+Figure                              Revision B, r42       Derivative, r24       Derivative, r42
 ==================================  ====================  ====================  ====================
 cells after synthesis               51,324                67,675                67,861
-cells after routing                 60,914                79,654                80,605
-standard-cell area, final           954,525 um2           1,237,784 um2         1,243,864 um2
+cells after routing                 60,543                79,654                80,143
+standard-cell area, final           954,253 um2           1,237,784 um2         1,240,812 um2
 die area                            2,132,056 um2         2,719,513 um2         2,719,513 um2
-utilization at the floorplan        54.9%, 56.2%          55.2%, 56.6%          55.4%, 56.9%
-utilization placed                  56.7%, 58.0%          57.1%, 58.5%          57.2%, 58.7%
-spare groups, share of placed       86, 2.29%             117, 2.39%            114, 2.70%
+utilization at the floorplan        54.9%, 56.3%          55.2%, 56.6%          55.4%, 56.9%
+utilization placed                  56.7%, 58.1%          57.1%, 58.5%          57.2%, 58.7%
+spare groups, share of placed       91, 2.42%             117, 2.39%            114, 2.70%
 cells
-setup and hold slack, sign-off      +0.581, +0.018 ns     +0.447, +0.057 ns     +0.542, +0.055 ns
-port registers from the mean        0.215 ns              0.213 ns              0.204 ns
-power, workload, typical            24.2 mW               26.9 mW               20.0 mW
-static IR drop, worst rail          0.114%                0.108%                0.127%
+setup and hold slack, sign-off      +0.457, +0.029 ns     +0.447, +0.057 ns     +0.485, +0.059 ns
+port registers from the mean        0.194 ns              0.213 ns              0.214 ns
+power, workload, typical            24.3 mW               26.9 mW               20.0 mW
+static IR drop, worst rail          0.095%                0.108%                0.134%
 ITERCYC, step                       69, 201 cycles        69, 201 cycles        69, 201 cycles
 ==================================  ====================  ====================  ====================
 
@@ -1715,31 +1719,39 @@ enables taken off the ties, so the tree builder balances the spare flops
 like those of any other gated branch. The enables are tied again after the
 tree. A hook after the tree tries each gate whose flops lie more than
 0.05 ns from the mean of their 8 nearest functional registers on the nets
-of the free-running tree within 100 um, one gate a net, and keeps the net
-that brings them nearest. Section 13.3 gives the rule of the own check and
-section 13.5 the fixes that the spares serve.
+of the free-running tree within 100 um, and keeps the net that brings them
+nearest. A net takes one moved gate, and a net that already drives a spare
+gate takes none, since each gate adds load that makes the others on it
+later. Where a net brings the flops more than 0.05 ns early, the gate is
+also tried behind a delay buffer (``spareNN_clock_delay``, ``sg13g2_buf_1``,
+about 0.12 ns) beside it on that net, because the tree's levels lie 0.1 to
+0.3 ns apart. Section 13.3 gives the rule of the own check and section 13.5
+the fixes that the spares serve.
 
-The following table gives the spare gates of the present layout (run r38)
-and of their first layout (run r30) beside the spare flops of release 1.3
-(runs r25 and r26).
+The following table gives the spare gates of the present layout (run r42),
+of the layout before the delay buffers (run r39) and of their first layout
+(run r30) beside the spare flops of release 1.3 (runs r25 and r26).
 
-==================================  ============  ============  ============
-Figure                              r25           r30           r38
-==================================  ============  ============  ============
-groups, spare flops                 117, 234      115, 230      114, 228
-spare gates                         none          115           114
-power of the spare groups           2.42 mW       1.13 mW       not measured
-of which the tree to them           0.94 mW       0.90 mW       not measured
-spare flops within 0.15 ns of       not measured  228 of 230    225 of 228
-their neighbours, slow corner                     (+0.156 ns)   (+0.188 ns)
-same, fast corner                   not measured  230 of 230    228 of 228
-hold slack fed from the nearest     not measured  +0.106 ns,    +0.116 ns,
-register, worst, slow and fast                    +0.014 ns     +0.014 ns
-==================================  ============  ============  ============
+==================================  ============  ============  ============  ============
+Figure                              r25           r30           r39           r42
+==================================  ============  ============  ============  ============
+groups, spare flops                 117, 234      115, 230      114, 228      114, 228
+spare gates                         none          115           114           114
+gates behind a delay buffer         none          none          none          12
+power of the spare groups           2.42 mW       1.13 mW       not measured  not measured
+of which the tree to them           0.94 mW       0.90 mW       not measured  not measured
+spare flops within 0.15 ns of       not measured  228 of 230    225 of 228    228 of 228
+their neighbours, slow corner                     (+0.156 ns)   (+0.188 ns)   (+0.122 ns)
+same, fast corner                   not measured  230 of 230    228 of 228    228 of 228
+hold slack fed from the nearest     not measured  +0.106 ns,    +0.116 ns,    +0.173 ns,
+register, worst, slow and fast                    +0.014 ns     +0.014 ns     +0.035 ns
+==================================  ============  ============  ============  ============
 
-In run r38 the flops of groups 48 and 49 lie up to 0.188 ns after their
-neighbours at the slow corner, beyond the target, because the hook judges
-the gates on placement estimates and their branches came out later once
-routed. The miss is listed in the README. A gate shared by up to four
-groups drew 0.45 mW in run r28, but its branch of up to 180 um took a
-buffer below it, and the tree builder then hung it up to 0.5 ns early.
+In run r39 the flops of groups 48 and 49 lay up to 0.188 ns after their
+neighbours at the slow corner. Group 49's gate had joined the leaf that
+drove the gates of groups 48 and 79, and all three came out about 0.07 ns
+later once routed than the hook had estimated. With the rules above, every
+gate lies within 0.053 ns of its neighbours at placement. A gate shared by
+up to four groups drew 0.45 mW in run r28, but its branch of up to 180 um
+took a buffer below it, and the tree builder then hung it up to 0.5 ns
+early.

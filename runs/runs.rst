@@ -81,6 +81,10 @@ r41  3fdf54c       3      signed off   +0.433    0         +0.038     3 [6]     
 r41  3fdf54c B     3      failed [23]  +0.664    0         +0.024     5 [6]     0    954,988      60,465      r41_release_candidate.rst
 r41  3fdf54c G     3      signed off   +0.210    0         +0.015     7 [6]     0    959,941      61,707      r41_release_candidate.rst
 r41  3fdf54c D     4      signed off   +0.485    0         +0.059     1 [6]     0    1,240,812    80,143      r41_release_candidate.rst
+r42  eb1d20e       3      signed off   +0.433    0         +0.038     3 [6]     0    888,381      56,285      r42_release_1_7.rst
+r42  eb1d20e B     3      signed off   +0.457    0         +0.029     14 [6]    0    954,253      60,543      r42_release_1_7.rst
+r42  eb1d20e G     3      signed off   +0.210    0         +0.015     7 [6]     0    959,941      61,707      r42_release_1_7.rst
+r42  eb1d20e D     4      signed off   +0.485    0         +0.059     1 [6]     0    1,240,812    80,143      r42_release_1_7.rst
 ===  ============  =====  ===========  ========  ========  =========  ========  ===  ===========  ==========  ==============================
 
 [1] overflowed gcell edges of a trial global route outside the flow, 109 of
