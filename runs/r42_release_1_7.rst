@@ -89,3 +89,7 @@ r39 failed, passed::
 - Revision B's control mutant in lane 1's search, which survives, was
   shown by a lane-level equivalence proof outside the repository to change
   no output; that proof is not committed.
+- The final pictures of revision B and the derivative
+  (``runs/final_revb.png``, ``runs/final_revb4l.png``) were drawn from the
+  working build's layouts, which equal run r42's digests; their slack is
+  the flow's own.
