@@ -80,8 +80,9 @@ block. Each may be used alone once both domains have been reset after power-up, 
 section 6 of the specification describes. At power-up both resets must be
 asserted: a ``clk_cfg`` domain that was never reset can hold an unknown
 request level, which the core domain would take for an access.
-RSTAT.CORE_RESET shows a ``clk_core`` reset only if ``rst_core_n`` stays low
-for at least two ``clk_cfg`` periods while ``clk_cfg`` runs.
+RSTAT.CORE_RESET shows a ``clk_core`` reset whenever ``rst_core_n`` stays
+low for at least two ``clk_cfg`` periods while ``clk_cfg`` runs. A shorter
+pulse still resets the core, but may not show.
 In scan test, ``test_mode`` bypasses the synchronizers.
 
 4. Timing at the ports

@@ -435,10 +435,11 @@ controls the resets.
 - The pass-through keeps running.
 - cfg_front shows the reset in RSTAT.CORE_RESET, answers ID and RSTAT, and
   holds every other request until the core is out of reset. A request that
-  the core had captured is performed again after the reset.
-- cfg_front samples the released core reset on ``clk_cfg``. RSTAT.CORE_RESET
-  shows a reset only if ``rst_core_n`` stays low for at least two ``clk_cfg``
-  periods while ``clk_cfg`` runs. A shorter pulse still resets the core.
+  the core had captured is performed again after the reset. cfg_front
+  samples the released core reset on ``clk_cfg``. RSTAT.CORE_RESET shows a
+  ``clk_core`` reset whenever ``rst_core_n`` stays low for at least two
+  ``clk_cfg`` periods while ``clk_cfg`` runs. A shorter pulse still resets
+  the core, but may not show.
 
 6.2 Reset of clk_cfg alone
 --------------------------
