@@ -85,6 +85,10 @@ r42  eb1d20e       3      signed off   +0.433    0         +0.038     3 [6]     
 r42  eb1d20e B     3      signed off   +0.457    0         +0.029     14 [6]    0    954,253      60,543      r42_release_1_7.rst
 r42  eb1d20e G     3      signed off   +0.210    0         +0.015     7 [6]     0    959,941      61,707      r42_release_1_7.rst
 r42  eb1d20e D     4      signed off   +0.485    0         +0.059     1 [6]     0    1,240,812    80,143      r42_release_1_7.rst
+r43  d538491       3      signed off   +0.433    0         +0.038     3 [6]     0    888,381      56,285      r43_release_1_7_repeat.rst
+r43  d538491 B     3      signed off   +0.457    0         +0.029     14 [6]    0    954,253      60,543      r43_release_1_7_repeat.rst
+r43  d538491 G     3      signed off   +0.210    0         +0.015     7 [6]     0    959,941      61,707      r43_release_1_7_repeat.rst
+r43  d538491 D     4      signed off   +0.485    0         +0.059     1 [6]     0    1,240,812    80,143      r43_release_1_7_repeat.rst
 ===  ============  =====  ===========  ========  ========  =========  ========  ===  ===========  ==========  ==============================
 
 [1] overflowed gcell edges of a trial global route outside the flow, 109 of
